@@ -1,0 +1,225 @@
+..
+   ==========================================================================
+   design_review.rst  Admiral-SCL design review findings
+   ==========================================================================
+
+=========================
+Admiral-SCL Design Review
+=========================
+
+The architecture was reviewed against the requirements before design work
+began. Each finding below was shown with a concrete failing case, worked
+through the architecture step by step or recomputed from the PDK's files, and the architecture
+was then fixed. Findings DR-01 to DR-13 come from the review of the architecture, and
+DR-14 to DR-18 from the same review of later changes to it.
+
+Severity is one of four grades: a finding blocks a requirement, fails
+sign-off, fails on the tester, or degrades margin. A finding stays open until
+the test or run that covers it has passed. Section numbers refer to the
+Admiral-SCL Specification unless the Admiral-SCL Interface Specification is
+named.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 26 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-01
+     - 1280x720 at 60 Hz puts two output lines on one input line every fourth
+       line. Knowing only the input active time, the scheduler can prove a
+       window of 16.0 us, less than the 16.64 us the second line needs, so
+       180 lines a frame are black.
+     - Blocks a requirement
+     - The scheduler also measures the input line period and uses it in the
+       reuse condition. The window becomes 20.02 us (section 7.2).
+     - Bench case dr01 at 1280x720 at 60 Hz with no missed window. Model run
+       over all timings of section 7.3.
+     - Open
+   * - DR-02
+     - At power-up without a DVI source, registers that load only at an input
+       frame start never load. Panel timing cannot be programmed, a clk_vin
+       soft reset waiting for a frame start never clears, and a pending bit
+       read through a shadow makes 128 coefficient words take over 2 s.
+     - Blocks a requirement
+     - Scale and classifier registers load at the input frame start, panel
+       timing at the output frame start (in free run too). Control, soft
+       resets, coefficient access and status act at once (Interface
+       Specification, section 3.2).
+     - Bench run that programs and free-runs with clk_vin stopped, then sets
+       and clears SOFT_RST_VIN.
+     - Open
+   * - DR-03
+     - Under frame lock at the largest upscale, port A is under 11% busy and
+       port B about 20%. Back-to-back input lines overrun the ring. A
+       1600x900 input at 100 MHz would draw 1.4 to 1.5 times the virus power,
+       so a grid signed off on the virus exceeds 2% in normal use.
+     - Blocks a requirement
+     - The virus uses a legal 100 MHz timing at the largest upscale, and the
+       STRESS bit enables all SRAM ports in each cycle. The run prints each
+       port's duty and fails below 95% or on a missed window (section 10).
+     - ``test=virus``. Power comparison of the virus with full1600.
+     - Open
+   * - DR-04
+     - The last SPI bit is sampled at t = 0 and spi_cs_n may rise 25 ns later
+       and clear the shift logic, while the core takes the word 20 to 40 ns
+       later. A toggle flipped back repeats a write, a read returned through
+       clk_spi registers needs edges the frame lacks, and a stale request
+       replays after rst_n.
+     - Blocks a requirement
+     - Holding register and request toggle are loaded on the last edge and
+       cleared by rst_n only. spi_cs_n clears only the bit counter and shift
+       register, the core acts on a toggle change, and reads carry 8
+       turnaround edges (Interface Specification, section 2).
+     - Bench run dr04: spi_cs_n high 25 ns after the last edge, back-to-back
+       writes, rst_n within a transfer, a read in the first frame after each
+       reset.
+     - Open
+   * - DR-05
+     - A missed window outputs 1,600 black pixels in 1,600 cycles, so
+       pixels_per_cycle reads 1.0 with all lines black.
+     - Blocks a requirement
+     - The figure counts only scaled pixels, and the virus run fails on a
+       missed window.
+     - ``test=virus`` figure. A run whose overloaded input drives the figure
+       below 1.0.
+     - Open
+   * - DR-06
+     - In shift, a 1 passing a soft-reset flop clears a domain mid-shift, and
+       spi_cs_n idle high clears the SPI registers. BIST_EN decoded from the
+       test pins can change one cycle before an access, which the SRAM
+       datasheet forbids and the behavioral model does not check.
+     - Fails sign-off
+     - Soft resets and the spi_cs_n clear are held off unless test_mode is
+       00. BIST_EN comes from a clk_core register, with no SRAM access two
+       cycles on either side of its change (section 11).
+     - Scan shift simulation through all chains with 1s held at the
+       soft-reset flops. SRAM model assertion on the BIST_EN rule.
+     - Open
+   * - DR-07
+     - A core soft reset clears the FIFO read pointer while the write pointer
+       stays at binary 21, so the reader sees 21 entries in a 16-entry FIFO
+       and replays pixels and markers. A clk_vin soft reset moves the Gray
+       write pointer by several bits at once. A coefficient write accepted
+       during the data path reset is lost without status.
+     - Blocks a requirement
+     - Gray pointers are cleared by rst_n only. On release the read side
+       resynchronizes and discards entries up to a fresh frame start.
+       COEF_DATA3 writes during SOFT_RST_DP are discarded with COEF_DROP
+       (section 3.2).
+     - Bench run with each soft reset alone in each cycle of a transfer
+       between clocks, checked against the model.
+     - Open
+   * - DR-08
+     - A 2,048-pixel input at 100 MHz in the four-line ring: if clk_vin slows
+       by 1% after the line starts, the reader passes the writer at column
+       1,992, reads 56 columns of the old line and meets port A on one word,
+       with no status.
+     - Blocks a requirement
+     - The reader checks the writer in each active cycle and ends the line
+       in black with MISSED on failure. Port B is not enabled on the word
+       that port A addresses (section 9).
+     - Bench run with clk_vin slowed by 1% and 10% and stopped within a
+       line. SRAM model assertion on the same-word rule.
+     - Open
+   * - DR-09
+     - With 16-bit taps, 48 products of 8 by 16 bits without a full-adder
+       cell take about 19,000 cells in the vertical filter alone, putting the
+       chip near 40,000 cells at H_TAPS = 4.
+     - Blocks a requirement
+     - All taps are 10-bit signed whatever H_TAPS is. The estimate from
+       partial products is about 32,000 cells at H_TAPS = 4.
+     - Cell count at the first synthesis, recorded with the chosen H_TAPS.
+     - Open
+   * - DR-10
+     - The architecture read SRAM hold as setup. Address setup is negative and hold
+       0.85 ns (data 0.98 ns), so a register at the pins fails hold by about
+       0.55 ns on address and 0.68 ns on data at the slow corner, on about
+       1,200 SRAM inputs.
+     - Fails sign-off
+     - Budget table corrected (section 6). Hold is repaired at both corners,
+       the delay cells are counted in the cell estimate and the channel area,
+       and the class loop loses about 0.6 ns.
+     - Placed and routed hold at the slow and fast corners in func and bist.
+     - Open
+   * - DR-11
+     - The 25 east outputs at 30 mA into 10 pF switch together under the
+       checkerboard and put about 0.4 A through one IOVSS pad on each edge,
+       which sign-off does not judge.
+     - Degrades margin
+     - Two IOVDD and IOVSS pairs on the east, one among the south outputs and
+       one on the west.
+     - Pad-order document with the number of outputs on each IO pair.
+     - Open
+   * - DR-12
+     - In capture at 25 MHz the FIFO and SPI paths launch on the short
+       clk_vin or clk_spi branch and capture on the full clk_core tree. Func
+       treats them as asynchronous and shift holds scan_en at 1, so no mode
+       times them.
+     - Fails on the tester
+     - The shift-mode constraints leave scan_en free, so shift and capture
+       are timed together at 25 MHz.
+     - Sign-off timing in shift mode, with a capture path from vin_fifo
+       reported.
+     - Open
+   * - DR-13
+     - The die size left out the 70 um bond pads and the seal ring outside
+       the 180 um pad cells, giving 2.8 mm where 3.0 mm to 3.1 mm is needed.
+     - Degrades margin
+     - Die derivation corrected to 3,090 um (section 4.1). The first
+       synthesis fixes the final figure.
+     - Floorplan script output and the utilization check.
+     - Open
+   * - DR-14
+     - An input frame with fewer lines than IN_HEIGHT leaves the output
+       waiting for lines that never come, and the output stops.
+     - Blocks a requirement
+     - An input frame start while the output is in lines 0 to 899 ends the
+       output frame, sets the sticky FRAME_ABORT bit and restarts at line 0
+       (section 9).
+     - Bench run ``frames``.
+     - Open
+   * - DR-15
+     - The virus at 320x180 keeps all SRAM ports busy, but its input path
+       works 4% of each line and its filter data changes in one cycle of
+       five. A legal 1440x810 checkerboard at 100 MHz keeps the input path
+       busy 69% and changes the filter data in nine cycles of ten, so it can
+       draw more current in the logic.
+     - Fails sign-off
+     - Case busy1440 is added, the power maps of the virus and busy1440 are
+       compared, and IR drop is judged on both (section 10).
+     - The project's power comparison run.
+     - Open until routing
+   * - DR-16
+     - rst_n during an SPI read frame leaves the rest of the frame to be
+       decoded from a cleared state, so its turnaround and data edges can
+       form a write.
+     - Blocks a requirement
+     - A frame-enable flag, cleared by rst_n and set only by a frame that
+       begins after spi_cs_n has been high (Interface Specification,
+       section 2.2).
+     - Bench run dr04.
+     - Open
+   * - DR-17
+     - A 50 ms time-out counted from the input frame start is shorter than
+       supported frame periods (2048x1200 at 20 MHz takes about 136 ms), so
+       the generator falls into free run in mid-frame.
+     - Blocks a requirement
+     - The time-out counts from the last input line start (section 9).
+     - Bench run ``frames``.
+     - Open
+   * - DR-18
+     - A coefficient word already queued when SOFT_RST_DP is set is cleared
+       with the data path and lost without COEF_DROP.
+     - Blocks a requirement
+     - The queue and COEF_PENDING are cleared by rst_n only, and the queued
+       write completes during the soft reset (Interface Specification,
+       section 3.3).
+     - Bench run ``coef``.
+     - Open

@@ -1,0 +1,1035 @@
+..
+   ==========================================================================
+   spec.rst  Admiral-SCL design specification
+   ==========================================================================
+
+=========================
+Admiral-SCL Specification
+=========================
+
+1. Design
+=========
+
+Admiral-SCL is a content-adaptive monitor scaler in IHP SG13G2. It takes 24-bit
+RGB video from a DVI receiver on the receiver's forwarded clock and drives a
+1600 x 900 panel at one output pixel per 100 MHz core cycle. A line memory of
+eight two-port SRAMs holds four input lines of up to 2,048 pixels, or eight
+lines of up to 1,024. Each input pixel is
+classified as text-like or picture-like, and the class selects a sharp or a
+smooth kernel for the 4-tap vertical and H_TAPS-tap horizontal polyphase
+filters, whose coefficients come from two single-port SRAMs. An SPI slave holds
+the registers. The output is frame-locked to the input without a frame buffer.
+
+The chip is one flat level, ``admiral``, with its pad ring, ten SRAMs and about
+31,000 standard cells. H_TAPS is 4 and may be set from 3 to 6 after the first
+synthesis to bring the cell count nearest 31,000. Throughput does not depend on
+it. The ports and registers are specified in the Admiral-SCL Interface
+Specification.
+
+
+2. Units and Pipeline
+=====================
+
+The units below are the RTL modules under ``admiral_core`` in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``vin_capture``
+     - clk_vin
+     - Input registers beside the pads, FIFO entries for DE pixels
+   * - ``vin_fifo``
+     - clk_vin, clk_core
+     - 16-entry flop FIFO with Gray pointers
+   * - ``line_writer``
+     - clk_core
+     - Numbers pixels and lines, writes port A, reports its progress
+   * - ``pixel_classifier``
+     - clk_core
+     - Window features, line hysteresis and the 8-bit tag of each pixel
+   * - ``line_memory``
+     - clk_core
+     - Eight 1024x32 two-port SRAMs, read registers at the SRAM pins,
+       same-word guard, STRESS accesses
+   * - ``line_scheduler``
+     - clk_core
+     - Measures the input active time and line period, decides when an
+       output line may start
+   * - ``scale_dda``
+     - clk_core
+     - Horizontal and vertical positions and 5-bit phases
+   * - ``line_reader``
+     - clk_core
+     - Port B addressing, four-line column window, continuous writer check
+   * - ``class_decision``
+     - clk_core
+     - Region hysteresis and the one-cycle class loop into the coefficient
+       SRAM address
+   * - ``coef_memory``
+     - clk_core
+     - Two 64x64 single-port SRAMs and the one-entry write queue
+   * - ``vertical_filter``
+     - clk_core
+     - 4 taps on each of H_TAPS columns, three colors
+   * - ``horizontal_filter``
+     - clk_core
+     - H_TAPS taps, three colors, rounding and clamp
+   * - ``timing_gen``
+     - clk_core
+     - Panel timing, frame lock, free run, output registers
+   * - ``spi_slave``
+     - clk_spi
+     - Shift logic, holding register and request toggle
+   * - ``reg_file``
+     - clk_core
+     - Registers, shadow copies, status
+   * - ``mbist``
+     - clk_core
+     - March C- controller for all ten SRAMs, BIST_EN register
+   * - ``test_ctrl``
+     - clk_core
+     - Test-mode decode
+   * - ``clk_rst``
+     - all
+     - Clock multiplexers, reset synchronizers, soft-reset gating
+
+SRAMs, clock gates, clock multiplexers, synchronizers and pads are used through
+wrappers (``sram_2p_1024x32``, ``sram_1p_64x64``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``reset_sync``, ``pad_in``, ``pad_out``,
+``pad_supply``).
+
+Input pixels cross into the core through the FIFO, which the core reads at up
+to one entry per cycle. The writer numbers the pixels, the classifier reads the
+three lines above through port A and the pixel is written with its tag in one
+32-bit word. On the output side the reader presents a registered window of four
+lines to the class decision and the filters in each output cycle. An SRAM read
+presented in cycle t gives registered data in cycle t + 2, for the line memory
+and the coefficient SRAMs alike. The class decision is combinational from its
+state registers to the coefficient SRAM address pins, because each pixel's
+class depends on its left neighbor's. Both filters carry the output sideband
+(DE, HS, VS and the pixel kind) along with the data, so their fixed latencies
+are internal to them. The data path is out of reset three clk_core cycles
+after rst_n rises.
+
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The three input clocks are asynchronous to each other. Constraint clock names
+equal the port names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Source and use
+   * - clk_core
+     - 10 ns (40 ns in shift)
+     - Board oscillator, core and output registers
+   * - clk_vin
+     - 10 ns to 50 ns
+     - DVI receiver (20 MHz to 100 MHz), input capture and FIFO write side,
+       timed at 10 ns
+   * - clk_spi
+     - 50 ns or longer
+     - SPI master, runs only while spi_cs_n is low
+   * - clk_vout
+     - 10 ns
+     - clk_core forwarded through an output pad from the clock leaf of the
+       output registers
+
+Setup uncertainty is 0.3 ns and hold uncertainty 50 ps in all modes. Timing is
+signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
+fast corner.
+
+3.2 Resets
+----------
+
+The chip has one reset pin and three resets that act on one domain alone. The
+soft resets are bits of CTRL and are forced inactive whenever test_mode is not
+00, so that scan shift cannot clear a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Reset
+     - Domain
+     - Behavior
+   * - rst_n
+     - All
+     - Asserts asynchronously. Released through a two-stage synchronizer in
+       clk_core and in clk_vin. The clk_spi logic takes the pin directly.
+       In shift mode the synchronizers pass rst_n through.
+   * - SOFT_RST_VIN
+     - clk_vin
+     - Resets input capture and the FIFO write side except its Gray pointer.
+   * - SOFT_RST_DP
+     - clk_core data path
+     - Resets the FIFO read side except its Gray pointer, the writer,
+       classifier, scheduler, scale_dda, reader, class decision, filters and
+       timing generator. reg_file and the coefficient write queue are not
+       reset.
+   * - spi_cs_n high
+     - clk_spi shift logic
+     - Clears the SPI bit counter and shift register (func mode only). The
+       holding register and request toggle keep their values.
+
+The FIFO's Gray pointers are cleared by rst_n only. On leaving either soft
+reset the read side sets its pointer to its synchronized copy of the write
+pointer and discards entries until a frame-start entry written after the
+release. The write side resumes at the first input frame start after it sees
+the read side out of reset. Coefficient writes around SOFT_RST_DP are given in
+the Admiral-SCL Interface Specification, section 5.
+
+3.3 Minimum Reset Lengths
+-------------------------
+
+Registers clear asynchronously, so a reset needs clock edges only for the
+parts that have no reset pin and for the synchronizers that carry it into a
+domain. The table lists what each reset must clear and the time it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Reset
+     - Must clear
+     - Time needed
+   * - rst_n
+     - Registers and synchronizers, among them the FIFO pointers and the SPI
+       request toggles, clear at once. Clock-gate latches clear in the low
+       phase of their clock. The SRAMs sample their cleared enables at the
+       next rising edge.
+     - One full period of each free-running clock. A pulse starting in any
+       phase holds a full clk_vin period at 20 MHz if it lasts two periods
+       (100 ns).
+   * - SOFT_RST_VIN
+     - clk_vin capture and FIFO write side, through a two-stage synchronizer
+     - Two synchronizer edges and one edge to clear, plus one period for
+       the arbitrary start, make four clk_vin periods (200 ns)
+   * - SOFT_RST_DP
+     - The core data path, through the registered ``rst_dp_n`` (one edge).
+       The FIFO write side must also see the read side in reset through its
+       synchronizer.
+     - Four clk_vin periods (200 ns), which covers the three clk_core
+       periods of the data path
+   * - spi_cs_n high
+     - SPI bit counter and shift register (asynchronous)
+     - Flop minimum pulse width (0.28 ns) and pad delay
+
+The specified minimum lengths follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum
+     - Note
+   * - rst_n low
+     - 200 ns
+     - Four periods of clk_vin at 20 MHz, twice the need, so that a reset
+       starting in any phase of clk_vin has a full period to spare. Clocks
+       need not run during the reset. A stopped clk_vin domain stays in reset
+       until two clk_vin edges after rst_n rises.
+   * - rst_n high to first spi_cs_n fall
+     - 100 ns
+     - Two clk_vin periods at 20 MHz, the slowest synchronizer release, so
+       all domains run before the first register access
+   * - SOFT_RST_VIN, SOFT_RST_DP set
+     - 200 ns
+     - Always met, because set and clear are separate SPI frames of at
+       least 24 clk_spi periods (1.2 us at 20 MHz). With clk_vin stopped the
+       write side does not see the reset, and the read side's resynchronization
+       on release still applies.
+   * - spi_cs_n high
+     - 50 ns
+     - One clk_spi period between frames
+
+3.4 Ports During Reset
+----------------------
+
+The table gives what each port does while one reset is active. No port accepts
+a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Port
+     - rst_n low
+     - SOFT_RST_VIN
+     - SOFT_RST_DP
+     - spi_cs_n high
+   * - vin_*
+     - Ignored
+     - Ignored until the first input frame start after release
+     - Ignored from when the write side sees the reset until the first input
+       frame start after release
+     - Unaffected
+   * - vout_r, vout_g, vout_b, vout_de, vout_hs, vout_vs
+     - All 0
+     - Output continues. Lines whose window closes are black and set
+       STATUS.MISSED. Free run 50 ms after the last input line start.
+     - All 0. Free run after release until the first input frame start.
+     - Unaffected
+   * - clk_vout
+     - Toggles
+     - Toggles
+     - Toggles
+     - Unaffected
+   * - spi_*
+     - Frames ignored, spi_miso 0
+     - Normal
+     - Normal, except that COEF_DATA3 writes are discarded
+     - spi_miso 0, frame logic cleared
+   * - test_mode, scan_en
+     - Static
+     - Static
+     - Static
+     - Static
+
+test_mode may change only while rst_n is low. In bist mode vout_de and vout_hs
+show BIST done and fail, which are 0 in reset.
+
+3.5 Modes
+---------
+
+Three modes are constrained and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Mode
+     - test_mode
+     - Description
+   * - func
+     - 00 (11)
+     - scan_en is 0. Code 11 acts as func.
+   * - shift
+     - 01
+     - Clock multiplexers put the clk_vin and clk_spi domains on clk_core at
+       25 MHz, the reset synchronizers are transparent and the scan outputs
+       drive vout_r. scan_en is left free in the constraints, so shift and
+       capture paths, the FIFO and SPI crossings among them, are both timed
+       at 25 MHz.
+   * - bist
+     - 10
+     - Functional clocks run. A BIST run starts after reset, and vout_de and
+       vout_hs show done and fail.
+
+
+4. Floorplan and Clocking
+=========================
+
+4.1 Core and Die Size
+---------------------
+
+The die is square. The core is sized at 52% utilization from the cell and macro
+areas, and the die adds the core ring, the pad cells, the bond pads and the
+seal ring on each side. Macro sizes are from the PDK's SRAM LEF, and pad figures
+from its IO cell LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37 um, 8 used, 2.1133 mm2
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36 um, 2 used, 0.1010 mm2
+   * - Macro area
+     - 2.2143 mm2
+   * - Cell area (estimate until the first synthesis)
+     - 0.6 mm2
+   * - Core area, (cells + macros) / 0.52
+     - 5.412 mm2, side 2.326 mm, set to 2,330 um
+   * - Core ring band (ring and clearance to the pads)
+     - 60 um
+   * - Pad cell depth (sg13g2_IOPadIn and others; corner 180 x 180 um)
+     - 180 um
+   * - Bond pad
+     - 70 um
+   * - Seal ring and its offset
+     - 70 um
+   * - Die side, 2,330 + 2 x (60 + 180 + 70 + 70)
+     - 3,090 um
+
+Signal pads are 80 um wide, so a side of a 3,090 um die holds
+(3,090 - 2 x 140 - 2 x 180) / 80 = 30 pads. The 83 pads spread evenly would
+need a die of 21 x 80 + 640 = 2,320 um, so the core sets the die size. The
+first synthesis replaces the cell area, and the core and die follow from the
+same sum.
+
+4.2 Placement
+-------------
+
+Each SRAM has its pins on one long edge. The eight line SRAMs stand in two
+stacked sandwiches at the center-west of the core. Each sandwich has two SRAMs
+side by side over two mirrored ones, with the pins facing a shared channel of
+about 150 um that holds the port registers and their hold-repair cells. The
+lower sandwich holds the even-pixel SRAMs of the four slots and the upper one
+the odd-pixel SRAMs. A sandwich is 1,371 um wide and 921 um tall, so the two
+take 1,842 um of the 2,330 um core height.
+
+The input capture, FIFO, writer and classifier sit in the strip between the
+west pads and the SRAMs, with the capture registers beside the input pads. The
+class decision, the coefficient SRAMs, both filters and the timing generator
+sit east of the line SRAMs. The two coefficient SRAMs lie one above the other
+with their pins facing the class decision, whose output drives both address
+buses. The 959 um left beside the sandwiches holds the 784.48 um coefficient
+SRAMs with their halos and the west strip. The output registers sit beside the
+east and south pads, SPI and registers at the north, and test and BIST at the
+south. Macros are placed on the manufacturing grid by scripts that find them
+by query, with halos kept free of cells.
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power
+grid, and over the SRAMs only Metal5 and TopMetal1 are used.
+
+4.3 Pads and Clock Distribution
+-------------------------------
+
+The input bus enters on the west side and wraps onto the north, and the output
+bus leaves on the east side and wraps onto the south. Pad sides and supply pads
+are listed in the Admiral-SCL Interface Specification, section 1.
+
+clk_core enters at the south and its tree spans the core. The output registers
+and the clk_vout pad share one clock leaf, so the forwarded clock and the data
+see the same insertion delay. clk_vin enters on the west side with the input
+bus and its tree covers only the capture registers and the FIFO write side,
+with a latency under 0.95 ns at the fast corner (section 6). clk_spi enters at
+the north with a small tree beside the SPI pads. The shift-mode clock
+multiplexers sit at the roots of the clk_vin and clk_spi trees, and the clock
+gates of section 11.2 at the roots of the register groups they enable.
+
+
+5. Power Grid and IR Budget
+===========================
+
+The core supply is 1.2 V, fed by five VDD and five VSS pads spread over the
+four sides. The grid is a core ring on TopMetal1 and TopMetal2 joined to the
+pads, TopMetal2 horizontal straps and TopMetal1 vertical straps, Metal1
+followpins along the rows, and Metal5 straps with TopMetal1 over the SRAMs,
+joined to the macros' Metal4 supply pins (VDD, VDDARRAY and VSS).
+
+Static IR drop must stay within 2% of 1.2 V on each rail at 1.25 times the
+power-virus power. Drop is linear in current, so at the simulated virus power
+each rail is held to 2% / 1.25 = 1.6%, which is 19.2 mV. The chip is one flat
+level, so the whole budget belongs to it. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - Drop (mV)
+   * - Pads and their joins to the ring
+     - 3
+   * - Core ring
+     - 5
+   * - TopMetal1 and TopMetal2 mesh
+     - 6
+   * - Local straps, vias and rails
+     - 5
+   * - Total (limit 19.2)
+     - 19
+
+The line memory and filters draw most of the current at the center, so straps
+are denser there, first on TopMetal1 and TopMetal2, because the Metal4 and
+Metal5 tracks carry the 64-bit line-memory buses and the coefficient fan-out.
+Each hot spot found in the power-virus run is cleared with added straps or
+vias or by spreading clock buffers, and is listed with its fix.
+
+
+6. Timing Budgets
+=================
+
+6.1 Kit Figures
+---------------
+
+The figures below are read from the PDK's Liberty at the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -55 C for the SRAMs, -40 C for the cells
+and pads), at 0.1 ns clock and data transition, 5 fF on SRAM outputs and
+10 fF on flop outputs. Setup and hold are the larger of the rise and fall
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slow (ns)
+     - Fast (ns)
+   * - 1024x32 2P SRAM clock to DOUT
+     - 7.47
+     - 2.75
+   * - 64x64 1P SRAM clock to DOUT
+     - 5.21
+     - 1.91
+   * - SRAM address setup / hold
+     - -0.60 / 0.85
+     - -0.18 / 0.34
+   * - SRAM data setup / hold (2P; 1P)
+     - -0.80 / 0.98; -0.77 / 0.99
+     - -0.20 / 0.33; -0.20 / 0.34
+   * - SRAM MEN and WEN setup / hold
+     - 0.45 / 0.38
+     - 0.20 / 0.17
+   * - sg13g2_dfrbp_1 clock to Q, setup / hold
+     - 0.38, 0.21 / -0.06
+     - 0.17, 0.08 / -0.03
+   * - sg13g2_sdfrbp_1 clock to Q, setup
+     - 0.38, 0.35
+     - 0.17, 0.14
+   * - sg13g2_dlygate4sd3_1 delay
+     - 0.64
+     - 0.29
+   * - sg13g2_IOPadIn, rise / fall (0.12 ns to 1.2 ns edge at the pad)
+     - 0.14 / 0.69 to 1.19
+     - 0.06 / 0.30 to 0.86
+   * - sg13g2_IOPadOut30mA into 10 pF, rise / fall
+     - 4.11 / 3.91
+     - 1.83 / 1.46
+
+6.2 Path Budgets
+----------------
+
+Each budget below is derived at a 10 ns period with 0.3 ns setup uncertainty
+and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Path
+     - Derivation
+     - Consequence
+   * - Line SRAM to its read register
+     - 10 - 0.3 - 1.05 x 7.47 - 0.21 = 1.65 ns for clock skew and wire
+     - Register within about 150 um of the DOUT pins, no logic before it
+   * - Coefficient SRAM to its register
+     - 10 - 0.3 - 1.05 x 5.21 - 0.21 = 4.0 ns
+     - Registered at the SRAM, fanned out to the multipliers in the next
+       cycle
+   * - Class loop
+     - 10 - 0.3 - 0.38 - 0.21 = 9.1 ns from the state registers back to
+       them. Into the SRAM address pins 10 - 0.3 - 0.38 + 0.60 = 9.9 ns, less
+       about 0.6 ns of hold repair on those pins.
+     - The loop cannot be pipelined, so the class decision sits against the
+       coefficient SRAM pins
+   * - SRAM input hold
+     - Address needs 0.85 + 0.05 - 0.35 = 0.55 ns more delay and data 0.68 ns
+       at the slow corner, 0.23 ns at the fast corner
+     - One or two delay cells on each SRAM input, repaired at both corners
+   * - Input bus setup
+     - 10 - 6.5 - 0.3 = 3.2 ns, less 1.19 ns of input pad and 0.21 ns setup,
+       plus 0.14 ns of clock pad: 1.9 ns for wire and skew
+     - Capture registers beside the input pads
+   * - Input bus hold
+     - Data arrives 1.0 ns after the edge plus 0.06 ns of pad, the clock
+       after 0.06 ns of pad plus the tree latency, and hold needs 0.05 ns
+     - clk_vin latency under 0.95 ns at the fast corner
+   * - Output bus setup
+     - Data and clk_vout pass identical pads, so 10 - 4.5 - 0.3 = 5.2 ns is
+       left for clock to Q, wire and leaf skew
+     - Output registers beside the east and south pads on the clk_vout leaf
+   * - Output bus hold
+     - At the fast corner the pad's falling data edge (1.46 ns) beats its
+       rising clock edge (1.83 ns): 1.05 x 1.83 + 0.05 - 0.95 x (0.16 + 1.46)
+       = 0.43 ns short
+     - About 0.45 ns of delay on each output between register and pad
+   * - SPI input
+     - 50 - 20 - 0.3 = 29.7 ns for setup. The minimum input delay is 0 ns.
+     - Hold repair on spi_mosi and spi_cs_n covers the clk_spi latency
+   * - SPI output
+     - spi_miso launched on the rising edge leaves 29.7 ns for 4.6 ns of
+       clock pad, clock to Q and 10 pF pad plus the clk_spi latency
+     - Launching on the falling edge would leave 4.7 ns, too little
+
+
+7. Supported Input Timings
+==========================
+
+7.1 Line-Memory Rule
+--------------------
+
+An input timing is supported when it is 320 to 2,048 pixels wide and 180 to
+1,200 lines high, its pixel clock is 20 MHz to 100 MHz, its line period is at
+most 65,535 core cycles, its vertical blanking is shorter than 50 ms, and the
+rule below accepts it. Times are in core cycles. W and H are IN_WIDTH and
+IN_HEIGHT, A is the input active time (line start to the last pixel written),
+P the input line period, and T = 1600 + OUT_HBLANK the shortest output line.
+
+The line memory is a ring of R lines, with R = 8 for W up to 1,024 and R = 4
+above. Output line k reads input lines m - 1 to m + 2 (section 8.3). With
+L = clampl(m + 2) being written, it may start when the writer is far enough
+ahead on line L (lead) and will not overwrite line clampl(m - 1) before it has
+been read (reuse). Both conditions are given in section 9. Counted from the start of
+line L, the lead holds from ``max(0, A - 1600) + 48`` and the reuse holds until
+``(R - 3) x P + min(0, A - 1600) - 48``, so the start window is::
+
+   window = (R - 3) x P - |A - 1600| - 96
+
+For R = 4 this is ``P - |A - 16 us|`` less the two 48-cycle margins.
+
+An output line takes at least T cycles, so the n output lines that share one
+m (n = ceil(900 / H) at most) start at least T apart. When (900 / H) x T
+exceeds P, the output falls behind by the difference on each input line. A
+timing is accepted when each output line of a frame starts inside its
+window, counting the lag carried from earlier lines, and when the output's
+vertical blanking (OUT_VFP + OUT_VSYNC lines of OUT_HTOTAL) ends inside the
+window of line 0 of the next frame. The lag must also leave line 899 ended
+before the next input frame start. The reference model evaluates the rule with
+the reset values of the panel registers and the centered scaling registers
+(H_INIT and V_INIT equal to (step - 1.0) / 2, rounded down).
+
+7.2 Worked Examples
+-------------------
+
+1280x720 at 60 Hz (74.25 MHz, 1,650 x 750 total). W > 1,024, so R = 4.
+P = 1,650 / 74.25 MHz = 22.22 us, about 2,222 cycles, and A = 1,280 / 74.25 MHz,
+about 1,724 cycles. The window runs from 172 to 2,174 cycles after the start
+of line L, 2,002 cycles (20.02 us) wide. V_STEP is 0.8, so every fourth input
+line carries two output lines on one m. The second starts 1,664 cycles after
+the first, at 1,836, which leaves 338 cycles. The output needs
+1.25 x 1,664 = 2,080 of each 2,222 cycles, so no lag builds up.
+
+1920x1080 at 60 Hz (148.5 MHz, 2,200 x 1,125 total) is not supported. Its
+pixel clock is above 100 MHz, and the core, reading one FIFO entry per cycle,
+would overflow the 16-entry FIFO after about 50 pixels of each line. The
+window itself would pass, with P = 1,481.5, A = 1,292.9 and a window of 1,078
+cycles for at most one output line on one m. The same picture at 30 Hz
+(74.25 MHz) is supported, with P = 2,963, A = 2,586 and a window of 1,881
+cycles starting at 1,034.
+
+The virus timing is 320 x 180 at 100 MHz with 8,250 x 200 total (16.5 ms a
+frame). W <= 1,024, so R = 8. P = 8,250 and A = 320, so the window is
+5 x 8,250 - 1,280 - 96 = 39,874 cycles. V_STEP is 0.2, so five output lines
+share one m and take 5 x 1,664 = 8,320 cycles, 70 more than P. The lag grows
+by 70 cycles on each input line, to at most 180 x 70 = 12,600 cycles in a
+frame, which stays inside the window, and the 20 blank input lines recover
+it. With the centered V_INIT of -0.4 (0xE666), the first output line needs
+input line 1 and starts about 8,300 cycles after the input frame start.
+
+7.3 Timing Table
+----------------
+
+The timings below are supported and pass the rule in the reference model. A,
+P, window and slack are in whole core cycles as the scheduler measures them,
+and slack is the least reuse margin at a line start. The bench cases use the
+timings marked with their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 15 6 9 9 12 12
+
+   * - Timing
+     - Pixel clock (MHz)
+     - Total
+     - R
+     - A
+     - P
+     - Window
+     - Slack
+   * - 640x480 at 20 MHz
+     - 20
+     - 800 x 525
+     - 8
+     - 3,196
+     - 4,000
+     - 18,308
+     - 16,644
+   * - 640x480 at 60 Hz
+     - 25.175
+     - 800 x 525
+     - 8
+     - 2,539
+     - 3,178
+     - 14,855
+     - 12,284
+   * - 800x600 at 60 Hz
+     - 40
+     - 1,056 x 628
+     - 8
+     - 1,999
+     - 2,640
+     - 12,705
+     - 11,041
+   * - 1024x768 at 60 Hz
+     - 65
+     - 1,344 x 806
+     - 8
+     - 1,575
+     - 2,068
+     - 10,219
+     - 8,550
+   * - 1280x720 at 60 Hz
+     - 74.25
+     - 1,650 x 750
+     - 4
+     - 1,723
+     - 2,223
+     - 2,004
+     - 338
+   * - 1280x1024 at 60 Hz, reduced blanking
+     - 91
+     - 1,440 x 1,054
+     - 4
+     - 1,406
+     - 1,583
+     - 1,293
+     - 721
+   * - 1366x768 at 60 Hz
+     - 85.5
+     - 1,792 x 798
+     - 4
+     - 1,598
+     - 2,096
+     - 1,998
+     - 333
+   * - 1440x810 at 90 MHz
+     - 90
+     - 1,760 x 836
+     - 4
+     - 1,600
+     - 1,956
+     - 1,860
+     - 195
+   * - 1440x810 at 100 MHz (busy1440)
+     - 100
+     - 2,080 x 840
+     - 4
+     - 1,440
+     - 2,080
+     - 1,824
+     - 160
+   * - 1440x900 at 60 Hz, reduced blanking
+     - 88.75
+     - 1,600 x 926
+     - 4
+     - 1,623
+     - 1,803
+     - 1,684
+     - 1,684
+   * - 1600x900 at 60 Hz, reduced blanking
+     - 97.75
+     - 1,760 x 926
+     - 4
+     - 1,637
+     - 1,801
+     - 1,668
+     - 1,667
+   * - 1600x900 at 100 MHz (full1600)
+     - 100
+     - 1,760 x 926
+     - 4
+     - 1,600
+     - 1,760
+     - 1,664
+     - 1,664
+   * - 1680x1050 at 100 MHz
+     - 100
+     - 1,840 x 1,080
+     - 4
+     - 1,680
+     - 1,840
+     - 1,664
+     - 1,664
+   * - 1920x1080 at 30 Hz
+     - 74.25
+     - 2,200 x 1,125
+     - 4
+     - 2,586
+     - 2,963
+     - 1,881
+     - 1,881
+   * - 1920x1080 at 100 MHz
+     - 100
+     - 2,200 x 1,125
+     - 4
+     - 1,920
+     - 2,200
+     - 1,784
+     - 1,784
+   * - 1920x1200 at 100 MHz
+     - 100
+     - 2,080 x 1,235
+     - 4
+     - 1,920
+     - 2,080
+     - 1,664
+     - 1,664
+   * - 2048x1152 at 100 MHz
+     - 100
+     - 2,250 x 1,200
+     - 4
+     - 2,048
+     - 2,250
+     - 1,706
+     - 1,706
+   * - 2048x1200 at 100 MHz (wide2048)
+     - 100
+     - 2,208 x 1,235
+     - 4
+     - 2,048
+     - 2,208
+     - 1,664
+     - 1,664
+   * - 320x180 at 100 MHz (virus)
+     - 100
+     - 8,250 x 200
+     - 8
+     - 320
+     - 8,250
+     - 39,874
+     - 20,758
+
+The standard timings 1280x1024 at 60 Hz (108 MHz), 1440x900 at 60 Hz
+(106.5 MHz), 1680x1050 at 60 Hz with reduced blanking (119 MHz), 1920x1080 at
+60 Hz (148.5 MHz), 1920x1200 at 60 Hz with reduced blanking (154 MHz) and
+2048x1152 at 60 Hz with reduced blanking (162 MHz) are not supported, because
+their pixel clocks are above 100 MHz.
+
+
+8. Data Path Algorithm
+======================
+
+This section is bit exact, and the reference model implements it as written.
+W = IN_WIDTH and H = IN_HEIGHT are the values shadowed at the input frame
+start. The output is 1600 x 900. Divisions and shifts of signed values round
+toward minus infinity, and ``>>>`` is an arithmetic shift.
+
+8.1 Input and FIFO
+------------------
+
+vin_capture registers the pins on clk_vin and makes an entry
+{sof, sol, R[7:0], G[7:0], B[7:0]} for each pixel with vin_de high. sol marks
+the first DE pixel of a line. sof marks the sol of the first line after a
+rising edge of vin_vs, which must be high for at least one clk_vin cycle
+between frames. vin_hs is not used. The FIFO carries only these entries and
+the core reads one per cycle whenever one is available. A write into a full
+FIFO drops the entry and sets STATUS.FIFO_OVF.
+
+8.2 Writer and Classifier
+-------------------------
+
+Line n counts from 0 at the input frame start, and the pixels of a line are
+numbered x = 0 to W - 1 in arrival order. Pixels beyond W - 1 and lines beyond
+H - 1 are dropped. A line with fewer pixels leaves the rest of its slot
+unchanged. Line n lives in slot pair n mod 4, at base address
+512 x (floor(n / 4) mod 2) when R = 8 and at base 0 when R = 4. Pixel x is in
+the SRAM of parity x mod 2 (SRAM index 2 x pair + parity) at word
+base + floor(x / 2), as [31:24] tag, [23:16] R, [15:8] G, [7:0] B.
+
+Luma is ``Y = (R + 2G + B + 2) >> 2``.
+
+The window of pixel (n, x) is lines n - 3 to n and columns x - 1 to x + 1.
+Column x - 1 < 0 is replaced by x, and column x + 1 > W - 1 by x. A line
+n - i < 0 (i = 1 to 3) is replaced by line n, at the same column. Primes below
+mark coordinates after these replacements. The features are:
+
+* eq, the number of the 11 non-center window pixels whose 24-bit RGB equals
+  the center pixel's (0 to 11)
+* run = 0 if x = 0 or P(n, x) != P(n, x - 1), else
+  min(run(n, x - 1) + 1, 15)
+* grad = max(\|Y(n, x+1') - Y(n, x-1')\|, \|Y(n, x) - Y(n-1', x)\|)
+* ev = (grad >= CLS_GRAD) and ((eq >= CLS_EQ) or (run >= CLS_RUN))
+
+Line hysteresis uses the tag above, which is the tag of line n - 1 at column x
+read from the line memory, and is 0 for n = 0::
+
+   conf = clamp(conf_above + (ev ? 1 : -1), 0, 7)
+   text = text_above ? (conf >= 3) : (conf >= 5)
+   tag  = {text, conf[2:0], grad[7:4]}
+
+The pixel is written with its tag in one SRAM word.
+
+8.3 Scaling Positions
+---------------------
+
+H_STEP and V_STEP are unsigned 2.14 values, and H_INIT and V_INIT are signed
+2.14 values (16-bit two's complement). For output pixel j (0 to 1599) of output
+line k (0 to 899), in exact integer arithmetic::
+
+   xpos = H_INIT + j x H_STEP      c = floor(xpos / 2^14)   ph = (xpos >> 9) & 31
+   ypos = V_INIT + k x V_STEP      m = floor(ypos / 2^14)   pv = (ypos >> 9) & 31
+
+Columns are clamped with clampc(v) = min(max(v, 0), W - 1) and lines with
+clampl(v) = min(max(v, 0), H - 1).
+
+8.4 Class Decision
+------------------
+
+For each output pixel of a scaled line, votes is the number of text bits (tag
+bit 7) set in the tags of lines clampl(m - 1), clampl(m), clampl(m + 1) and
+clampl(m + 2) at column clampc(c), 0 to 4. The state is left, rs and cnt, all
+0 at j = 0::
+
+   score = votes + left + rs
+   cls   = (score >= CLS_SHARP) ? 1 : 0          1 selects the sharp kernel
+   left  <= cls
+   cnt   <= (j mod 32 == 31) ? 0 : cnt + cls
+   at j mod 32 == 31, with total = cnt + cls:
+   rs    <= (total >= REG_HI) ? 1 : (total <= REG_LO) ? 0 : rs
+
+The coefficient addresses are {cls, pv} for the vertical SRAM and {cls, ph}
+for the horizontal SRAM, with cls in bit 5.
+
+8.5 Filters
+-----------
+
+Tap t of a coefficient word is bits [10t+9:10t], signed 10-bit, with 1.0
+equal to 256. The vertical filter uses taps 0 to 3 (cv) for lines clampl(m - 1 + t). The
+horizontal filter uses taps 0 to H_TAPS - 1 (ch) for columns c + off + t, with
+off = -((H_TAPS - 1) >> 1). For each color and each column u used::
+
+   S_v = sum over t of cv_t x P(clampl(m - 1 + t), clampc(u))
+   V_u = clamp((S_v + 128) >>> 8, 0, 255)
+   S_h = sum over t of ch_t x V_(c + off + t)
+   out = clamp((S_h + 128) >>> 8, 0, 255)
+
+
+9. Output Timing and Free Run
+=============================
+
+An active output line is 1600 cycles with vout_de high. Between lines the
+horizontal blanking lasts at least OUT_HBLANK cycles, and vout_hs is high for
+the first OUT_HSYNC cycles of each blanking. The panel runs in DE mode and
+accepts the variable blanking, so the average output line time equals the
+input line time divided by the vertical scale.
+
+In locked mode output lines 0 to 899 are paced by the scheduler. After line
+899 come OUT_VFP blank lines, then OUT_VSYNC lines with vout_vs high, then
+blank lines until line 0 may start. Blank lines are OUT_HTOTAL cycles long.
+The output frame start is the start of the vertical sync, and the panel timing
+registers load there.
+
+The scheduler measures, on the writer's progress and in core cycles, A (line
+start to its last pixel written, for the last complete line), P (between the
+last two line starts) and e (cycles since the current line start). With
+n_w the line being written and L = clampl(m + 2), output line k may start after
+its minimum blanking when both conditions hold:
+
+* lead: L < n_w, or L = n_w and the line is complete, or L = n_w and
+  e >= max(0, A - 1600) + 48
+* reuse: with q = clampl(m - 1) + R - n_w, q >= 1 and
+  q x P - e + min(0, A - 1600) >= 48
+
+If the reuse condition fails while the line waits, its window is missed. The
+line is then output black (1600 pixels of 0 with vout_de high) and
+STATUS.MISSED is set. During each active line the reader also checks that the
+writer stays at least 8 pixels ahead on line L when L = n_w, and that the
+writer has not reached, in line clampl(m - 1) + R, a column still to be read on
+line clampl(m - 1). On failure the rest of the line is black and STATUS.MISSED
+is set.
+
+An input frame start while the output is in lines 0 to 899 ends the output
+frame. STATUS.FRAME_ABORT is set, the generator outputs OUT_VFP blank lines and
+OUT_VSYNC sync lines, and restarts at output line 0.
+
+The generator free-runs when CTRL.SCALER_EN is 0 or when no input line has
+started for 50 ms (5,000,000 core cycles, counted from the last input line
+start). A free-run frame is OUT_HTOTAL x OUT_VTOTAL cycles. vout_vs is high
+for its first OUT_VSYNC lines and vout_hs for the first OUT_HSYNC cycles of
+each line. The active area of 1600 x 900 starts at line OUT_VSYNC + OUT_VBP and
+pixel column OUT_HTOTAL - 1600 of each line and shows the BG color. After
+either reset the generator starts in free run. It leaves free run at the first
+input frame start with SCALER_EN set. The free-run frame ends there without
+FRAME_ABORT, OUT_VFP blank lines and OUT_VSYNC sync lines follow, and locked
+output continues from line 0. STATUS.LOCKED is 1 in locked mode.
+
+Outside the active area the RGB outputs are 0. In locked mode, black lines and
+blanking are 0 as well.
+
+
+10. Power Virus and Busiest Modes
+=================================
+
+The power virus sets the grid load. It runs for less than 40,000 core cycles
+with STRESS set, which enables every port of every SRAM in every cycle, at the
+virus timing of section 7.2. The input is a one-pixel checkerboard that inverts
+every pixel bit from pixel to pixel and from line to line (pixel (x, n) is
+0x5A3CC3 when x + n is even and 0xA5C33C when it is odd). Scaling is 320 x 180 to 1600 x 900, the
+largest upscale (H_STEP = V_STEP = 0x0CCD). The run prints the duty of each
+SRAM port and fails below 95%, fails on any missed window, and prints the
+figure pixels_per_cycle, scaled output pixels over core cycles within active
+output lines, which must be at least 1.0. Power is taken at the typical corner
+over its steady window.
+
+The virus keeps all SRAM ports busy, but its input path is idle for 96% of
+each line and its filter data changes in only one cycle of five. Two legal
+modes load the logic harder and are compared with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Case
+     - Setting
+     - Load
+   * - full1600
+     - 1600x900 at 100 MHz, 1:1 (H_STEP = V_STEP = 0x4000)
+     - Input path busy 91% of each line
+   * - busy1440
+     - 1440x810 checkerboard at 100 MHz (H_STEP = V_STEP = 0x399A)
+     - Filter data changes in nine cycles of ten, input path busy 69%
+
+The project's power comparison shows the power maps of the virus and of
+busy1440, and IR drop is judged on both.
+
+
+11. Test
+========
+
+11.1 Scan
+---------
+
+Full scan covers all registers, in 8 chains balanced within 10 flops.
+Chain k (0 to 7) enters at the core side of the vin_r[k] pad and leaves at
+vout_r[k] through a multiplexer that shift mode selects. The chains are
+stitched by placement after the floorplan. In shift mode the clk_vin and
+clk_spi domains run on clk_core, the reset synchronizers pass rst_n through,
+and the soft resets and the spi_cs_n clear are held inactive, so a shifted
+pattern cannot clear a chain. The SRAM contents are not scanned.
+
+11.2 Clock Gating
+-----------------
+
+Registers that load only on an enable are clocked through the ``clock_gate``
+wrapper of sg13g2_slgcp_1. Its test enable is scan_en, so gated registers
+shift in shift mode.
+
+11.3 Memory BIST
+----------------
+
+``mbist`` runs March C- on all words of the ten SRAMs through their BIST
+ports, first with the all-0 background and then with the all-1 background::
+
+   ⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇕(r0)
+
+On the two-port SRAMs port A performs the writes and reads, and port B reads
+each word as well, never on the word that port A addresses in the same cycle.
+In bist mode a run starts after reset, and in func mode writing
+CTRL.BIST_START starts one while the data path is idle (SCALER_EN = 0).
+Results are in BIST_STATUS and, in bist mode, on vout_de and vout_hs. A run
+overwrites the SRAM contents, so coefficients must be written again after it.
+
+BIST_EN is one clk_core register in ``mbist``, and no SRAM is accessed in the
+two cycles on either side of its change (the PDK's SRAM datasheet, section
+Operation Tables, asks for one). A run follows this order: ``mem_hold`` is
+raised and blocks all functional SRAM enables, two cycles pass, BIST_EN rises,
+two cycles pass, the march runs, accesses stop, two cycles pass, BIST_EN
+falls, two cycles pass, and ``mem_hold`` is released.
