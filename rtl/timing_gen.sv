@@ -1,0 +1,393 @@
+// ============================================================================
+// timing_gen.sv  --  panel timing, line pacing and output registers
+// ============================================================================
+
+module timing_gen
+  import admiral_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // control and line rule
+  input  logic            scaler_en,
+  input  logic            input_timeout,
+  input  logic            wr_frame_start,
+  input  logic            sched_go,
+  input  logic            sched_miss,
+
+  // panel timing, shadowed at the output frame start
+  input  logic [7:0]      out_hsync,
+  input  logic [9:0]      out_hblank,
+  input  logic [11:0]     out_htotal,
+  input  logic [3:0]      out_vsync,
+  input  logic [5:0]      out_vbp,
+  input  logic [5:0]      out_vfp,
+  input  logic [10:0]     out_vtotal,
+  input  logic [7:0]      bg_r,
+  input  logic [7:0]      bg_g,
+  input  logic [7:0]      bg_b,
+
+  // line stream to the reader and scale_dda
+  output logic [SB_W-1:0] gen_side,
+  output logic            step_pre,
+  output logic            step_pixel,
+  output logic            step_first,
+  output logic            line_begin,
+  output logic            line_go,
+  output logic            v_restart,
+
+  // status
+  output logic            out_frame_start,
+  output logic            frame_abort_pulse,
+  output logic            locked,
+
+  // filter result and panel pins
+  input  logic [23:0]     flt_rgb,
+  input  logic [SB_W-1:0] flt_side,
+  output logic [7:0]      vout_r,
+  output logic [7:0]      vout_g,
+  output logic [7:0]      vout_b,
+  output logic            vout_de,
+  output logic            vout_hs,
+  output logic            vout_vs
+);
+
+  localparam int PROLOGUE  = (H_TAPS + 1) / 2;
+  localparam int ARM_DELAY = 16;
+
+  typedef enum logic [2:0] {
+    S_FREE,
+    S_HBLANK,
+    S_PROLOGUE,
+    S_ACTIVE,
+    S_VFP,
+    S_VSYNC,
+    S_WAIT
+  } state_t;
+
+  state_t      state;
+  logic [11:0] count;
+  logic [10:0] vcount;
+  logic [9:0]  line_index;
+  logic [1:0]  prologue_count;
+  logic        line_black;
+  logic        abort_pending;
+  logic        frame_ready;
+  logic [4:0]  arm_count;
+  logic        armed;
+  logic        free_request;
+  logic        decided;
+  logic        in_frame;
+
+  logic [11:0] htotal_last;
+  logic [10:0] vtotal_last;
+  logic [9:0]  begin_threshold;
+  logic [11:0] free_first_col;
+  logic [10:0] free_first_line;
+  logic [10:0] free_end_line;
+  logic        free_active;
+
+  // thresholds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      htotal_last     <= '0;
+      vtotal_last     <= '0;
+      begin_threshold <= '0;
+      free_first_col  <= '0;
+      free_first_line <= '0;
+      free_end_line   <= '0;
+      free_request    <= 1'b1;
+    end else begin
+      htotal_last     <= out_htotal - 12'd1;
+      vtotal_last     <= out_vtotal - 11'd1;
+      if (out_hblank > 10'(PROLOGUE)) begin
+        begin_threshold <= out_hblank - 10'(PROLOGUE + 1);
+      end else begin
+        begin_threshold <= '0;
+      end
+      free_first_col  <= out_htotal - 12'(OUT_W);
+      free_first_line <= {7'd0, out_vsync} + {5'd0, out_vbp};
+      free_end_line   <= {7'd0, out_vsync} + {5'd0, out_vbp} + 11'(OUT_H);
+      free_request    <= !scaler_en || input_timeout;
+    end
+  end
+
+  // input frame armed for output line 0
+  assign armed    = frame_ready && (arm_count == '0);
+  assign decided  = (count >= {2'b00, begin_threshold}) && (sched_go || sched_miss);
+  assign in_frame = (state == S_HBLANK) || (state == S_PROLOGUE) || (state == S_ACTIVE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ready <= 1'b0;
+      arm_count   <= '0;
+    end else begin
+      if (state == S_FREE) begin
+        frame_ready <= 1'b0;
+      end else if (wr_frame_start) begin
+        frame_ready <= 1'b1;
+      end else if (state == S_WAIT && armed && decided && !free_request) begin
+        frame_ready <= 1'b0;
+      end
+      if (wr_frame_start) begin
+        arm_count <= 5'(ARM_DELAY);
+      end else if (arm_count != '0) begin
+        arm_count <= arm_count - 5'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Line and frame sequence
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state             <= S_FREE;
+      count             <= '0;
+      vcount            <= '0;
+      line_index        <= '0;
+      prologue_count    <= '0;
+      line_black        <= 1'b0;
+      abort_pending     <= 1'b0;
+      out_frame_start   <= 1'b0;
+      frame_abort_pulse <= 1'b0;
+      line_begin        <= 1'b0;
+      line_go           <= 1'b0;
+    end else begin
+      out_frame_start   <= 1'b0;
+      frame_abort_pulse <= 1'b0;
+      line_begin        <= 1'b0;
+
+      // abort of a frame still in its active lines
+      if (in_frame && wr_frame_start) begin
+        frame_abort_pulse <= 1'b1;
+      end
+
+      case (state)
+
+        S_FREE: begin
+          if (count >= htotal_last) begin
+            count <= '0;
+            if (vcount >= vtotal_last) begin
+              vcount          <= '0;
+              out_frame_start <= 1'b1;
+              if (!free_request) begin
+                state <= S_VSYNC;
+              end
+            end else begin
+              vcount <= vcount + 11'd1;
+            end
+          end else begin
+            count <= count + 12'd1;
+          end
+        end
+
+        S_HBLANK: begin
+          if (wr_frame_start) begin
+            count      <= '0;
+            vcount     <= '0;
+            line_index <= '0;
+            if (out_vfp == '0) begin
+              state           <= S_VSYNC;
+              out_frame_start <= 1'b1;
+            end else begin
+              state <= S_VFP;
+            end
+          end else if (free_request) begin
+            state           <= S_FREE;
+            count           <= '0;
+            vcount          <= '0;
+            out_frame_start <= 1'b1;
+          end else if (decided) begin
+            state          <= S_PROLOGUE;
+            prologue_count <= '0;
+            line_black     <= sched_miss;
+            line_begin     <= 1'b1;
+            line_go        <= !sched_miss;
+          end else if (count != '1) begin
+            count <= count + 12'd1;
+          end
+        end
+
+        S_PROLOGUE: begin
+          if (wr_frame_start) begin
+            line_black    <= 1'b1;
+            abort_pending <= 1'b1;
+          end
+          if (prologue_count == 2'(PROLOGUE - 1)) begin
+            state <= S_ACTIVE;
+            count <= '0;
+          end else begin
+            prologue_count <= prologue_count + 2'd1;
+          end
+        end
+
+        S_ACTIVE: begin
+          if (wr_frame_start) begin
+            line_black    <= 1'b1;
+            abort_pending <= 1'b1;
+          end
+          if (count == 12'(OUT_W - 1)) begin
+            count         <= '0;
+            abort_pending <= 1'b0;
+            if (free_request) begin
+              state           <= S_FREE;
+              vcount          <= '0;
+              out_frame_start <= 1'b1;
+            end else if (abort_pending || wr_frame_start || line_index == 10'(OUT_H - 1)) begin
+              vcount     <= '0;
+              line_index <= '0;
+              if (out_vfp == '0) begin
+                state           <= S_VSYNC;
+                out_frame_start <= 1'b1;
+              end else begin
+                state <= S_VFP;
+              end
+            end else begin
+              state      <= S_HBLANK;
+              line_index <= line_index + 10'd1;
+            end
+          end else begin
+            count <= count + 12'd1;
+          end
+        end
+
+        S_VFP: begin
+          if (free_request) begin
+            state           <= S_FREE;
+            count           <= '0;
+            vcount          <= '0;
+            out_frame_start <= 1'b1;
+          end else if (count >= htotal_last) begin
+            count <= '0;
+            if (vcount + 11'd1 >= {5'd0, out_vfp}) begin
+              state           <= S_VSYNC;
+              vcount          <= '0;
+              out_frame_start <= 1'b1;
+            end else begin
+              vcount <= vcount + 11'd1;
+            end
+          end else begin
+            count <= count + 12'd1;
+          end
+        end
+
+        S_VSYNC: begin
+          if (free_request) begin
+            state           <= S_FREE;
+            count           <= '0;
+            vcount          <= '0;
+            out_frame_start <= 1'b1;
+          end else if (count >= htotal_last) begin
+            count <= '0;
+            if (vcount + 11'd1 >= {7'd0, out_vsync}) begin
+              state  <= S_WAIT;
+              vcount <= '0;
+            end else begin
+              vcount <= vcount + 11'd1;
+            end
+          end else begin
+            count <= count + 12'd1;
+          end
+        end
+
+        S_WAIT: begin
+          if (free_request) begin
+            state           <= S_FREE;
+            count           <= '0;
+            vcount          <= '0;
+            out_frame_start <= 1'b1;
+          end else if (armed && decided) begin
+            state          <= S_PROLOGUE;
+            prologue_count <= '0;
+            line_index     <= '0;
+            line_black     <= sched_miss;
+            line_begin     <= 1'b1;
+            line_go        <= !sched_miss;
+          end else if (count >= htotal_last) begin
+            count <= '0;
+          end else begin
+            count <= count + 12'd1;
+          end
+        end
+
+        default: begin
+          state <= S_FREE;
+        end
+
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Line stream, one cycle after the state
+  // ==========================================================================
+
+  assign free_active = (vcount >= free_first_line) && (vcount < free_end_line) && (count >= free_first_col);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_side   <= '0;
+      step_pre   <= 1'b0;
+      step_pixel <= 1'b0;
+      step_first <= 1'b0;
+      v_restart  <= 1'b1;
+      locked     <= 1'b0;
+    end else begin
+      case (state)
+        S_ACTIVE: begin
+          gen_side <= {1'b1, 1'b0, 1'b0, line_black ? KIND_BLACK : KIND_SCALED};
+        end
+        S_FREE: begin
+          gen_side <= {free_active, count < {4'd0, out_hsync}, vcount < {7'd0, out_vsync}, free_active ? KIND_BG : KIND_BLANK};
+        end
+        default: begin
+          gen_side <= {1'b0, count < {4'd0, out_hsync}, state == S_VSYNC, KIND_BLANK};
+        end
+      endcase
+      step_pre   <= (state == S_PROLOGUE) && !line_black;
+      step_pixel <= (state == S_ACTIVE) && !line_black;
+      step_first <= (state == S_ACTIVE) && !line_black && (count == '0);
+      v_restart  <= (state == S_FREE) || (state == S_VFP) || (state == S_VSYNC) || (state == S_WAIT);
+      locked     <= state != S_FREE;
+    end
+  end
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vout_r  <= '0;
+      vout_g  <= '0;
+      vout_b  <= '0;
+      vout_de <= 1'b0;
+      vout_hs <= 1'b0;
+      vout_vs <= 1'b0;
+    end else begin
+      case (flt_side[1:0])
+        KIND_SCALED: begin
+          vout_r <= flt_rgb[23:16];
+          vout_g <= flt_rgb[15:8];
+          vout_b <= flt_rgb[7:0];
+        end
+        KIND_BG: begin
+          vout_r <= bg_r;
+          vout_g <= bg_g;
+          vout_b <= bg_b;
+        end
+        default: begin
+          vout_r <= '0;
+          vout_g <= '0;
+          vout_b <= '0;
+        end
+      endcase
+      vout_de <= flt_side[4];
+      vout_hs <= flt_side[3];
+      vout_vs <= flt_side[2];
+    end
+  end
+
+endmodule
