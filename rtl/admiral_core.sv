@@ -277,6 +277,7 @@ module admiral_core
   vin_capture u_vin_capture (
     .clk_vin   (clk_vin_muxed),
     .rst_n     (rst_vin_n),
+    .scan_en   (scan_en),
     .vin_r     (vin_r),
     .vin_g     (vin_g),
     .vin_b     (vin_b),
@@ -290,6 +291,7 @@ module admiral_core
   vin_fifo u_vin_fifo (
     .clk_vin        (clk_vin_muxed),
     .rst_vin_n      (rst_vin_n),
+    .scan_en        (scan_en),
     .rst_vin_hard_n (rst_vin_hard_n),
     .wr_valid       (cap_valid),
     .wr_data        (cap_data),
@@ -317,6 +319,7 @@ module admiral_core
   line_writer u_line_writer (
     .clk            (clk_core),
     .rst_n          (rst_dp_n),
+    .scan_en        (scan_en),
     .in_valid       (fifo_valid),
     .in_data        (fifo_data),
     .in_width       (in_width),

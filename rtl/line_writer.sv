@@ -5,6 +5,7 @@
 module line_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [25:0]      in_data,
   input  logic [11:0]      in_width,
@@ -162,7 +163,7 @@ module line_writer (
     clock_gate carry_gate (
       .clk     (clk),
       .enable  (stage_enable),
-      .test_en (1'b0),
+      .test_en (scan_en),
       .gclk    (stage_clock)
     );
 
@@ -231,6 +232,7 @@ module line_writer (
   ) classifier (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .column_valid       (carry_valid[CARRY_STAGES - 1]),
     .column_first       (column_info.first),
     .column_last        (column_info.last),

@@ -7,6 +7,7 @@ module pixel_classifier #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  column_valid,
   input  logic                  column_first,
   input  logic                  column_last,
@@ -74,7 +75,7 @@ module pixel_classifier #(
   clock_gate column_gate (
     .clk     (clk),
     .enable  (column_valid),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (column_clock)
   );
 
@@ -189,7 +190,7 @@ module pixel_classifier #(
   clock_gate stage1_gate (
     .clk     (clk),
     .enable  (event_valid),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (stage1_clock)
   );
 
@@ -250,7 +251,7 @@ module pixel_classifier #(
   clock_gate stage2_gate (
     .clk     (clk),
     .enable  (stage1_valid),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (stage2_clock)
   );
 

@@ -5,6 +5,7 @@
 module vin_capture (
   input  logic        clk_vin,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  vin_r,
   input  logic [7:0]  vin_g,
   input  logic [7:0]  vin_b,
@@ -63,11 +64,10 @@ module vin_capture (
   end
 
   // Entry register
-  // Scan insertion connects test_en of every clock gate to scan_en.
   clock_gate data_gate (
     .clk     (clk_vin),
     .enable  (pin_de),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (data_clock)
   );
 

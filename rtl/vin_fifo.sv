@@ -11,6 +11,7 @@ module vin_fifo (
   input  logic        clk,
   input  logic        rst_core_n,
   input  logic        rst_dp_n,
+  input  logic        scan_en,
   output logic        rd_valid,
   output logic [25:0] rd_data,
   output logic        ovf_pulse
@@ -110,7 +111,7 @@ module vin_fifo (
     clock_gate entry_gate (
       .clk     (clk_vin),
       .enable  (write_enable & (write_pointer[3:0] == index)),
-      .test_en (1'b0),
+      .test_en (scan_en),
       .gclk    (entry_clock)
     );
 
