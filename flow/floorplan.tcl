@@ -1,0 +1,243 @@
+# ============================================================================
+# floorplan.tcl  --  die, pad ring, SRAM placement and power grid
+# ============================================================================
+
+source flow/libraries.tcl
+source flow/settings.tcl
+source $::env(SIZE_TCL)
+
+read_views 1
+read_verilog $::env(NETLIST)
+link_design admiral
+read_constraints
+check_constraints floorplan
+
+# ============================================================================
+# Die and core
+# ============================================================================
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_size $die_size] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Pad ring
+# ============================================================================
+
+# Supplies first, so that the pad ring's abutting supply pins join the
+# chip's nets and the bond pads of the supply pads become their terminals
+add_global_connection -net VDD   -power  -pin_pattern {^VDD$}
+add_global_connection -net VSS   -ground -pin_pattern {^VSS$}
+add_global_connection -net VDD   -power  -pin_pattern {^VDD!$}
+add_global_connection -net VDD   -power  -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS   -ground -pin_pattern {^VSS!$}
+add_global_connection -net VDD   -power  -pin_pattern {^vdd$}
+add_global_connection -net VSS   -ground -pin_pattern {^vss$}
+add_global_connection -net IOVDD -power  -pin_pattern {^iovdd$}
+add_global_connection -net IOVSS -ground -pin_pattern {^iovss$}
+global_connect
+
+make_fake_io_site -name pad_site    -width 1 -height $pad_depth
+make_fake_io_site -name corner_site -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site \
+  -offset [expr {$bondpad_size + $sealring_offset}]
+
+# Supply pads in the order of their names, one list for each kind
+set supply_pads [dict create]
+foreach {kind master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  dict set supply_pads $kind [lsort -dictionary $names]
+}
+
+# The pad cell on a signal port's net
+proc pad_instance {entry} {
+  global block supply_pads
+  if {[dict exists $supply_pads $entry]} {
+    set names [dict get $supply_pads $entry]
+    dict set supply_pads $entry [lrange $names 1 end]
+    return [lindex $names 0]
+  }
+  set port [$block findBTerm $entry]
+  if {$port eq "NULL"} {
+    error "pad order names $entry, which is no port of the design"
+  }
+  foreach term [[$port getNet] getITerms] {
+    if {[[[$term getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD_SPACER}} {
+      return [[$term getInst] getName]
+    }
+  }
+  error "no pad cell on port $entry"
+}
+
+set pad_names {}
+foreach side {north east south west} row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  set names [lmap entry [set pads_$side] {pad_instance $entry}]
+  place_pads -row $row {*}$names
+  lappend pad_names {*}$names
+}
+dict for {kind left} $supply_pads {
+  if {[llength $left]} {
+    error "the pad order leaves out supply pads: $left"
+  }
+}
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+
+# Bond pads centred on each pad cell, outside its outer edge
+place_bondpad -bond bondpad_70x70 -offset [list [expr {(80.0 - $bondpad_size) / 2}] [expr {-$bondpad_size}]] {*}$pad_names
+remove_io_rows
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+
+proc snap {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc macros_of {master} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
+# The line SRAMs in the order of their names, which carry the SRAM index:
+# 2 * slot pair + pixel parity
+set line_srams [macros_of $line_sram_master]
+set coef_srams [macros_of $coef_sram_master]
+if {[llength $line_srams] != 8 || [llength $coef_srams] != 2} {
+  error "expected 8 line SRAMs and 2 coefficient SRAMs, found [llength $line_srams] and [llength $coef_srams]"
+}
+
+set line_master [[ord::get_db] findMaster $line_sram_master]
+set line_width  [expr {[$line_master getWidth] / double($dbu)}]
+set line_height [expr {[$line_master getHeight] / double($dbu)}]
+set coef_master [[ord::get_db] findMaster $coef_sram_master]
+set coef_width  [expr {[$coef_master getHeight] / double($dbu)}]
+set coef_height [expr {[$coef_master getWidth] / double($dbu)}]
+
+# Two sandwiches, even pixels below and odd above. In each, the lower row is
+# mirrored so that both rows face the shared channel with their pins.
+set column_gap   [expr {2 * $macro_halo}]
+set stack_height [expr {4 * $line_height + 2 * $sram_channel + $sandwich_gap}]
+set left         [snap [expr {$core_x0 + $west_strip}] 0.48]
+set bottom       [snap [expr {($core_y0 + $core_y1 - $stack_height) / 2}] 3.78]
+set right        [snap [expr {$left + $line_width + $column_gap}] 0.48]
+
+foreach parity {0 1} {
+  set base [expr {$bottom + $parity * (2 * $line_height + $sram_channel + $sandwich_gap)}]
+  set lower_y [snap $base 3.78]
+  set upper_y [snap [expr {$base + $line_height + $sram_channel}] 3.78]
+
+  # Slot pairs 0 and 1 in the lower row, 2 and 3 in the upper row
+  place_macro -macro_name [lindex $line_srams [expr {0 + $parity}]] -location [list $left  $lower_y] -orientation MX -exact
+  place_macro -macro_name [lindex $line_srams [expr {2 + $parity}]] -location [list $right $lower_y] -orientation MX -exact
+  place_macro -macro_name [lindex $line_srams [expr {4 + $parity}]] -location [list $left  $upper_y] -orientation R0 -exact
+  place_macro -macro_name [lindex $line_srams [expr {6 + $parity}]] -location [list $right $upper_y] -orientation R0 -exact
+}
+
+# Coefficient SRAMs stand upright east of the line SRAMs, turned so that
+# their pins face east, where the class decision and the filters sit.
+set coef_x   [snap [expr {$right + $line_width + $coef_gap}] 0.48]
+set coef_y0  [snap [expr {($core_y0 + $core_y1) / 2 - $coef_height - $coef_gap / 2}] 3.78]
+set coef_y1  [snap [expr {($core_y0 + $core_y1 + $coef_gap) / 2}] 3.78]
+place_macro -macro_name [lindex $coef_srams 0] -location [list $coef_x $coef_y0] -orientation R90 -exact
+place_macro -macro_name [lindex $coef_srams 1] -location [list $coef_x $coef_y1] -orientation R90 -exact
+
+foreach name [concat $line_srams $coef_srams] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Each macro inside the core, on the manufacturing grid and clear of the others
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set boxes {}
+foreach name [concat $line_srams $coef_srams] {
+  set box [[$block findInst $name] getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach value $corners {
+    if {$value % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  foreach {other other_corners} $boxes {
+    lassign $other_corners x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      error "macros $name and $other overlap"
+    }
+  }
+  lappend boxes $name $corners
+}
+
+# Halos: no rows within the keep-out of any macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ============================================================================
+# Tracks
+# ============================================================================
+
+# Pitches on the cells' own grid (site width and a ninth of the row)
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core: ring fed by the pads, TopMetal straps, Metal1 rails
+define_pdn_grid -name core_grid -voltage_domains CORE -connect_to_pads
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+  -core_offsets 5.0 -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# Line SRAMs: Metal5 straps across their upright Metal4 supply pins
+define_pdn_grid -name line_sram_grid -macro -cells $line_sram_master -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid line_sram_grid -layer Metal5 -width 2.4 -pitch 20.0 -offset 6.0
+add_pdn_connect -grid line_sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid line_sram_grid -layers {Metal5 TopMetal1}
+
+# Coefficient SRAMs lie turned, so their Metal4 pins run east to west:
+# TopMetal1 straps cross them, joined through stacked vias.
+define_pdn_grid -name coef_sram_grid -macro -cells $coef_sram_master -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid coef_sram_grid -layer TopMetal1 -width 4.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid coef_sram_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid coef_sram_grid -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage floorplan
