@@ -5,7 +5,7 @@
 package admiral_pkg;
 
   // Sizing
-  localparam int H_TAPS = 4;
+  localparam int H_TAPS = 3;
   localparam int OUT_W  = 1600;
   localparam int OUT_H  = 900;
 
