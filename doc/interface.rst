@@ -72,7 +72,7 @@ The signal ports are listed below. All inputs use sg13g2_IOPadIn through the
      - In
      - West, north
      - clk_vin
-     - Horizontal sync, captured but not used
+     - Horizontal sync, not used
    * - vin_vs
      - in
      - 1
@@ -239,9 +239,9 @@ specification sections 8.1 and 9.
 The SPI port works in mode 0 (clk_spi idle low), MSB first. spi_mosi is
 sampled on the rising edge of clk_spi. spi_miso changes on the rising edge,
 one full period before the master samples it, because a launch on the falling
-edge would leave only 4.7 ns for the output path (specification section 6.2). A frame starts when spi_cs_n
-falls and ends when it rises. Edges are counted from 1 at the first rising
-edge of the frame.
+edge would leave only 4.7 ns for the output path (specification section
+6.2). A frame starts when spi_cs_n falls and ends when it rises. Edges are
+counted from 1 at the first rising edge of the frame.
 
 A write frame has 24 edges. It may continue in bursts of 16 edges, each
 writing the next address. After COEF_DATA3 (0x24) the next address is
@@ -314,19 +314,27 @@ A read frame has 32 edges: the address, 8 turnaround edges and 16 data bits.
 2.2 Frame Rules
 ---------------
 
-spi_cs_n high clears the bit counter and the shift register, but not the
-holding register or the request toggle. The core acts on a change of the
-toggle seen through its synchronizer, within three clk_core cycles, and needs
-no acknowledge. A read returns the register's value as the core finds it after
-edge 8, and the 8 turnaround edges (400 ns at 20 MHz) leave room for the
-request to cross and the data to return. Reads have no side effects.
+In func and bist mode spi_cs_n high clears the bit counter, both shift registers, the
+read flag and the burst address, but not the holding register or the request
+toggle. The core acts on a change of the toggle seen through its synchronizer.
+A write takes effect, and a read takes the register's value, at the third or
+fourth clk_core edge after the SPI edge, and no acknowledge is needed. The 8
+turnaround edges of a read (400 ns at 20 MHz) leave room for the request to
+cross and the data to return. At edge 16 the slave loads the response only if
+the core has answered this request, and sends 0 otherwise, for example with
+clk_core stopped. Reads have no side effects.
 
-rst_n clears the holding register, the toggles and a frame-enable flag. The
-flag is set by the first edge of a frame that starts with the bit counter
-cleared, that is, a frame whose spi_cs_n fell after rst_n rose. Edges while
-the flag is clear are ignored, and spi_miso stays 0. The delay from rst_n to
-the first frame and the time spi_cs_n stays high between frames are given in
-specification section 3.3.
+rst_n clears the holding register, the toggles, both shift registers and a
+frame-enable flag. It clears the bit counter only while spi_cs_n is high. A
+frame is accepted when its first clk_spi edge comes after rst_n rose, with the
+bit counter cleared. The rest of a frame that rst_n cut is ignored until
+spi_cs_n rises, and spi_miso stays 0. The delay from rst_n to the first frame
+and the time spi_cs_n stays high between frames are given in specification
+section 3.3.
+
+In shift mode spi_cs_n clears the frame logic only while rst_n is low, so
+that a shifted pattern cannot clear the SPI flops. Only the first frame after a
+reset is therefore decoded in shift mode.
 
 A write frame that ends before edge 24 writes nothing. A burst that ends
 inside a word writes the complete words before it. A read frame that ends
@@ -396,7 +404,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      - 4
      - 0
      - WS
-     - At once
+     - At once, only in func mode
    * - 0x02
      - STATUS
      - MISSED
@@ -462,7 +470,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      - Input frame start
    * - 0x06
      - H_STEP
-     - Unsigned 2.14
+     - Unsigned 2.14, below 2.0
      - 15:0
      - 0x2000
      - RW
@@ -553,7 +561,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      - Output frame start
    * - 0x13
      - OUT_VSYNC
-     - Sync lines
+     - Sync lines, at least one in locked mode
      - 3:0
      - 3
      - RW
@@ -567,7 +575,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      - Output frame start
    * - 0x15
      - OUT_VFP
-     - Front porch lines
+     - Locked-mode front porch lines
      - 5:0
      - 3
      - RW
@@ -599,7 +607,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      - 6, 5:0
      - 0
      - RW
-     - At once
+     - At once, incremented by each COEF_DATA3 write
    * - 0x21 to 0x24
      - COEF_DATA0 to 3
      - Coefficient word bits [15:0] to [63:48]
@@ -623,7 +631,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      -
    * - 0x32
      - IN_LINES
-     - Lines of the last input frame
+     - Lines written in the last complete input frame
      - 11:0
      - 0
      - RO
@@ -637,26 +645,34 @@ the core cycle in which the frame's first pixel leaves the FIFO, and the whole
 input frame and the output frame locked to it use the copies. Registers marked
 output frame start are copied at the start of the vertical sync, in locked
 mode and in free run. Registers marked at once act from the core cycle after
-the write reaches the core. A write that reaches the core in the same cycle as
-a shadow load takes effect at the next frame start.
+the write reaches the core, except the soft resets, whose delays are given in
+specification section 2. A write that reaches the core in the same cycle as a
+shadow load takes effect at the next frame start. Reads return the programmed
+value of a register, not its shadow copy. A CTRL write with BIST_START at 1
+also writes bits 3 to 0.
 
 3.3 Coefficient Access
 ----------------------
 
 A coefficient word is written through COEF_ADDR and COEF_DATA0 to COEF_DATA3
 (the word layout is in specification section 8.5). Writing COEF_DATA3 copies
-the 64-bit word with SEL and WORD into a one-entry queue, sets COEF_PENDING and
-increments WORD, wrapping from 63 to 0 without changing SEL. The increment
-happens for each COEF_DATA3 write, accepted or discarded. The queued word is
-written into its SRAM in the next core cycle that reads no coefficient for an
-output pixel, so outside active scaled output it is written in the next cycle.
-COEF_PENDING then clears. A COEF_DATA3 write that finds the queue full, or that
-arrives while SOFT_RST_DP is set, is discarded and sets COEF_DROP.
+the 64-bit word with SEL and WORD into a one-entry queue, and COEF_PENDING
+reads 1 from the second core cycle after the write reaches the core. Each
+COEF_DATA3 write, accepted or discarded, increments COEF_ADDR as one 7-bit
+value. Word 63 of the vertical SRAM (0x3F) is therefore followed by word 0
+of the horizontal SRAM (0x40), and 0x7F by 0x00. The queued word is written
+into its SRAM in the first core cycle that reads no coefficient for an output
+pixel and is not inside a BIST run, so outside active scaled output it is
+written in the next cycle. COEF_PENDING then clears. A COEF_DATA3 write that
+finds COEF_PENDING at 1, also in the cycle in which the queued word goes into
+its SRAM, or that arrives while SOFT_RST_DP is set, is discarded and sets
+COEF_DROP.
 
 Software writes a word only when COEF_PENDING is 0. With SCALER_EN at 0 the
 queue empties one core cycle after each write, so a burst at 20 MHz never
-finds it full. The coefficient SRAMs cannot be read through SPI, and a BIST
-run overwrites them.
+finds it full. During scaled output a queued word can wait for a whole active
+line (16 us), which is longer than one SPI word. The coefficient SRAMs cannot
+be read through SPI, and a BIST run overwrites them with all ones.
 
 
 4. Status and BIST Results
@@ -665,8 +681,9 @@ run overwrites them.
 4.1 Status
 ----------
 
-The STATUS bits are set and cleared as follows. rst_n clears them all, and the
-soft resets do not.
+The STATUS bits are set and cleared as follows. rst_n clears them all.
+SOFT_RST_DP clears LOCKED, which follows the timing generator, and no soft
+reset clears the other bits.
 
 .. list-table::
    :header-rows: 1
@@ -676,8 +693,8 @@ soft resets do not.
      - Set when
      - Cleared by
    * - MISSED
-     - A line is output black, because its window was missed or the reader's
-       check failed
+     - A line is output black because its window was missed, or the reader's
+       check failed other than against an input frame start
      - Writing 1
    * - COEF_DROP
      - A COEF_DATA3 write is discarded
@@ -692,10 +709,20 @@ soft resets do not.
      - The coefficient queue holds a word
      - The write into the SRAM
    * - LOCKED
-     - The timing generator runs locked to the input
-     - Free run
+     - The timing generator leaves free run, so LOCKED is also 1 in the sync
+       and blank lines before line 0
+     - Free run, SOFT_RST_DP
 
 A set event and a write-1 clear in the same core cycle leave the bit set.
+
+The measured registers are cleared by rst_n and SOFT_RST_DP and read 0 until
+they are measured again. IN_ACTIVE is taken when the last pixel (column
+W - 1) of a line is written, so lines shorter than IN_WIDTH leave it
+unchanged. IN_PERIOD is taken at each line start, so during line 0 of a frame
+it holds the time from the previous frame's last line start, saturated at
+65,535. IN_LINES is taken at each input frame start and gives the lines
+written in the frame before, at most IN_HEIGHT. The measurement is described
+in specification section 9.
 
 4.2 BIST Results
 ----------------
@@ -724,11 +751,13 @@ BIST_STATUS holds the result of the last run.
      - 12
      - A run is in progress
 
-Starting a run clears DONE, FAIL and the fail map and sets RUNNING. At the end
-RUNNING clears and DONE sets, with FAIL and the map valid. A run starts when
-rst_n is released in bist mode and on a BIST_START write in func or bist mode.
-A BIST_START write while RUNNING is 1 is ignored. In bist mode vout_de shows DONE and
-vout_hs shows FAIL.
+Starting a run clears DONE, FAIL and the fail map and sets RUNNING. A failing
+compare sets its map bit and FAIL at once, while the run goes on. At the end
+RUNNING clears and DONE sets, and the fields hold until the next start. A run
+starts when the core reset ends in bist mode, and on a BIST_START write in func
+mode. BIST_START is ignored in bist mode and while RUNNING is 1. A run takes
+20,490 core cycles (specification section 11.3). In bist mode vout_de shows
+DONE and vout_hs shows FAIL.
 
 
 5. Colliding Requests and Special Cases
@@ -748,11 +777,12 @@ resource, and for the cases outside normal operation.
        coefficient read for an output pixel, so a scaled line uses the same
        coefficients from its first pixel to its last. With STRESS set the
        queued write replaces the discarded read of that cycle.
-   * - COEF_DATA3 write with the queue full
-     - Discarded, COEF_DROP set, WORD incremented. The queued word is still
+   * - COEF_DATA3 write while COEF_PENDING is 1
+     - Discarded, COEF_DROP set, COEF_ADDR incremented, also in the cycle in
+       which the queued word goes into its SRAM. The queued word is still
        written.
    * - COEF_DATA3 write while SOFT_RST_DP is set
-     - Discarded, COEF_DROP set, WORD incremented.
+     - Discarded, COEF_DROP set, COEF_ADDR incremented.
    * - Coefficient write queued when SOFT_RST_DP is set
      - The queue and COEF_PENDING are cleared by rst_n only, so the queued
        word is written during the soft reset, in the next core cycle.
@@ -762,14 +792,18 @@ resource, and for the cases outside normal operation.
    * - COEF_ADDR written while a word is queued
      - The queued word keeps the address it was queued with.
    * - Both line-memory ports on one word
-     - Port A has priority. Port B's enable is dropped for that cycle and its
-       read register keeps its previous value. The scheduler and reader
-       checks keep each needed port-B read off the word that port A
-       addresses, so a dropped read falls only in a line already output
-       black. A discarded STRESS read on one port uses the other port's
-       address of that cycle with bit 0 inverted, so it never meets that
-       port's access. When both ports are idle, port A keeps its last
-       address.
+     - Port A has priority, and port B's enable is dropped for that cycle.
+       When port A reads that word, its read data are returned on port B's
+       read path two cycles later, so the reader still gets the right pixel.
+       When port A writes that word, port B's read path returns the data of
+       port B's previous read. The reader's check (specification section 9)
+       keeps needed port-B reads off the words that port A writes.
+   * - Discarded STRESS reads
+     - Port A reads at the last address the writer presented to that SRAM.
+       Port B reads at the address the reader presents in that cycle, with
+       bit 0 inverted when port A is enabled on that word. A needed port-B
+       read that meets port A leaves port B idle for that cycle. The
+       coefficient SRAMs read at the address of the write queue.
    * - SPI access while rst_n is low
      - Ignored. spi_miso stays 0, and the rest of a frame that was in
        progress is ignored until spi_cs_n rises.
@@ -791,9 +825,10 @@ resource, and for the cases outside normal operation.
    * - Soft reset during a FIFO transfer
      - An entry is either committed by the Gray write pointer or not written.
        On release the read side resynchronizes and discards entries until a
-       frame start written after the release. Output lines that need the
-       lost lines miss their windows (black, MISSED) until the next input
-       frame start, which ends a locked output frame with FRAME_ABORT.
+       frame start written after the release. After SOFT_RST_VIN, output
+       lines that need the lost lines miss their windows (black, MISSED)
+       until the next input frame start, which ends a locked output frame
+       with FRAME_ABORT.
    * - Soft reset during an SPI transfer
      - No effect on the transfer. reg_file and the SPI logic are not reset.
    * - Soft reset bit crossing into clk_vin
@@ -814,8 +849,9 @@ resource, and for the cases outside normal operation.
      - The reader's check ends the line in black when the writer falls
        behind, and MISSED is set. Later lines wait for their windows or miss
        them. With no input line start for 50 ms the generator free-runs. When
-       the clock returns the line continues where it stopped, and locked
-       output resumes at the next input frame start.
+       the clock returns the line continues where it stopped. The generator
+       leaves free run at the end of its free-run frame, and locked output
+       resumes at the first input frame start after that.
    * - Input frame with fewer lines than IN_HEIGHT
      - Output lines that need the missing lines miss their windows (black,
        MISSED). The next input frame start ends the output frame with
@@ -823,13 +859,25 @@ resource, and for the cases outside normal operation.
        lines. IN_LINES shows the lines received.
    * - Input frame or line longer than programmed
      - Lines beyond IN_HEIGHT - 1 and pixels beyond IN_WIDTH - 1 are dropped.
-       A shorter line leaves the rest of its slot unchanged.
+       IN_LINES shows at most IN_HEIGHT.
+   * - Input line shorter than IN_WIDTH
+     - The rest of its slot is unchanged. Its last pixel stands in for its
+       missing right neighbor and is written only when the next line starts.
+       The line never counts as complete, so output lines that need it wait
+       for the next line or miss their windows. IN_ACTIVE is not updated.
    * - Input frame start in free run
-     - With SCALER_EN set the free-run frame ends without FRAME_ABORT, and
-       locked output starts after OUT_VFP and OUT_VSYNC lines.
+     - Not used. The free-run frame runs to its end. When neither free-run
+       condition holds then, OUT_VSYNC sync lines and blank lines follow, and
+       line 0 begins after the next input frame start (specification
+       section 9).
+   * - SCALER_EN set without input after a reset
+     - The generator stays in free run. After a reset no input line has been
+       seen, so the 50 ms time-out counts as expired until the first input
+       line start.
    * - SCALER_EN cleared during a locked frame
-     - The line in progress is finished, and a free-run frame starts with its
-       vertical sync.
+     - An active line in progress is finished first, and in blanking the
+       change is at once. A free-run frame then starts with its vertical
+       sync.
    * - BIST_EN change
      - Only inside a BIST run. Functional SRAM enables are held from two
        cycles before the change to two cycles after it. If SCALER_EN is set

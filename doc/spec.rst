@@ -54,7 +54,7 @@ The units below are the RTL modules under ``admiral_core`` in data-flow order.
    * - ``line_memory``
      - clk_core
      - Eight 1024x32 two-port SRAMs, read registers at the SRAM pins,
-       same-word guard, STRESS accesses
+       same-word guard with read forwarding, STRESS accesses
    * - ``line_scheduler``
      - clk_core
      - Measures the input active time and line period, decides when an
@@ -111,9 +111,76 @@ presented in cycle t gives registered data in cycle t + 2, for the line memory
 and the coefficient SRAMs alike. The class decision is combinational from its
 state registers to the coefficient SRAM address pins, because each pixel's
 class depends on its left neighbor's. Both filters carry the output sideband
-(DE, HS, VS and the pixel kind) along with the data, so their fixed latencies
-are internal to them. The data path is out of reset three clk_core cycles
-after rst_n rises.
+(DE, HS, VS and the pixel kind) along with the data, so the output pins see
+one fixed latency from the timing generator.
+
+The pipeline latencies are listed below in clk_core cycles unless another
+clock is named. PROLOGUE is ceil(H_TAPS / 2), which is 2 at H_TAPS = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - From
+     - To
+     - Latency
+   * - rst_n rises
+     - Registers, SPI request logic and BIST out of reset
+     - 2 clk_core edges
+   * - rst_n rises
+     - Data path out of reset
+     - 3 clk_core edges
+   * - rst_n rises
+     - clk_vin domain out of reset
+     - 2 clk_vin edges
+   * - SPI edge that ends a write word or a read address
+     - Register written, or read value taken
+     - 3rd or 4th clk_core edge
+   * - CTRL written
+     - Data path enters or leaves SOFT_RST_DP
+     - 1 edge
+   * - CTRL written
+     - clk_vin domain enters or leaves SOFT_RST_VIN
+     - 2nd or 3rd clk_vin edge
+   * - clk_vin edge that writes a FIFO entry
+     - Entry at the FIFO output
+     - 3rd or 4th clk_core edge
+   * - Pixel x + 1 at the FIFO output
+     - Pixel x at the line SRAM pins
+     - 8 cycles, 9 when its write waits for a read of the same SRAM
+   * - Last pixel of a line (column W - 1) at the FIFO output
+     - That pixel at the line SRAM pins
+     - 9 cycles
+   * - Writer state
+     - Scheduler decision on it
+     - 6 cycles
+   * - Writer state
+     - Output line that was decided on it begins
+     - 7 cycles
+   * - First pixel of an input frame written
+     - Earliest begin of output line 0
+     - At least 16 cycles
+   * - Output line begins
+     - First window of the line at the class decision
+     - PROLOGUE + 6 cycles
+   * - Window at the class decision
+     - Coefficients at the filters, vertical results, filter result
+     - 2, 4 and 6 cycles
+   * - Filter result
+     - Output pins
+     - 1 cycle
+   * - Timing generator state
+     - Output pins
+     - 13 cycles
+   * - Output line begins
+     - vout_de rises
+     - PROLOGUE + 13 cycles
+   * - COEF_DATA3 written
+     - COEF_PENDING set
+     - 2 cycles
+   * - BIST start
+     - DONE set
+     - 20,490 cycles
 
 
 3. Clocks, Resets and Modes
@@ -155,8 +222,8 @@ fast corner.
 ----------
 
 The chip has one reset pin and three resets that act on one domain alone. The
-soft resets are bits of CTRL and are forced inactive whenever test_mode is not
-00, so that scan shift cannot clear a chain.
+soft resets are bits of CTRL and are forced inactive in shift and bist mode,
+so that scan shift cannot clear a chain.
 
 .. list-table::
    :header-rows: 1
@@ -168,28 +235,36 @@ soft resets are bits of CTRL and are forced inactive whenever test_mode is not
    * - rst_n
      - All
      - Asserts asynchronously. Released through a two-stage synchronizer in
-       clk_core and in clk_vin. The clk_spi logic takes the pin directly.
-       In shift mode the synchronizers pass rst_n through.
+       clk_core and in clk_vin, and to the data path one clk_core cycle
+       later. The clk_spi logic takes the pin directly. In shift mode the
+       synchronizers pass rst_n through.
    * - SOFT_RST_VIN
      - clk_vin
-     - Resets input capture and the FIFO write side except its Gray pointer.
+     - Resets input capture and the FIFO write side except its Gray pointer,
+       through a two-stage synchronizer in clk_vin.
    * - SOFT_RST_DP
      - clk_core data path
      - Resets the FIFO read side except its Gray pointer, the writer,
-       classifier, scheduler, scale_dda, reader, class decision, filters and
-       timing generator. reg_file and the coefficient write queue are not
+       classifier, scheduler with its measurements, scale_dda, reader, the
+       line memory's forwarding registers, class decision, filters and timing
+       generator. reg_file, the coefficient write queue and ``mbist`` are not
        reset.
    * - spi_cs_n high
      - clk_spi shift logic
-     - Clears the SPI bit counter and shift register (func mode only). The
-       holding register and request toggle keep their values.
+     - Clears the SPI bit counter, both shift registers, the read flag and
+       the burst address. This works in func and bist mode. In shift mode
+       spi_cs_n clears them only while rst_n is low. The holding
+       register and request toggle keep their values.
 
-The FIFO's Gray pointers are cleared by rst_n only. On leaving either soft
-reset the read side sets its pointer to its synchronized copy of the write
-pointer and discards entries until a frame-start entry written after the
-release. The write side resumes at the first input frame start after it sees
-the read side out of reset. Coefficient writes around SOFT_RST_DP are given in
-the Admiral-SCL Interface Specification, section 5.
+The FIFO's Gray pointers are cleared by rst_n only. Each side of the FIFO
+passes its own reset state to the other through a synchronizer. While the read
+side is in reset, or does not yet see the write side out of reset, its pointer
+follows its synchronized copy of the write pointer, so entries written in that
+time never reach the writer. After either soft reset the write side takes no
+entry until it sees the read side ready, and then starts with a frame-start
+entry. The read side also discards entries until a frame-start entry, so the
+writer never receives part of a frame. Coefficient writes around SOFT_RST_DP
+are given in the Admiral-SCL Interface Specification, section 5.
 
 3.3 Minimum Reset Lengths
 -------------------------
@@ -224,7 +299,8 @@ domain. The table lists what each reset must clear and the time it takes.
      - Four clk_vin periods (200 ns), which covers the three clk_core
        periods of the data path
    * - spi_cs_n high
-     - SPI bit counter and shift register (asynchronous)
+     - SPI bit counter, shift registers, read flag and burst address
+       (asynchronous)
      - Flop minimum pulse width (0.28 ns) and pad delay
 
 The specified minimum lengths follow.
@@ -244,8 +320,9 @@ The specified minimum lengths follow.
        until two clk_vin edges after rst_n rises.
    * - rst_n high to first spi_cs_n fall
      - 100 ns
-     - Two clk_vin periods at 20 MHz, the slowest synchronizer release, so
-       all domains run before the first register access
+     - The clk_spi registers take rst_n without a synchronizer, so no
+       clk_spi edge may come near its rise. 100 ns is also two clk_vin
+       periods at 20 MHz, the slowest synchronizer release.
    * - SOFT_RST_VIN, SOFT_RST_DP set
      - 200 ns
      - Always met, because set and clear are separate SPI frames of at
@@ -273,15 +350,17 @@ a transfer while the logic behind it is in reset.
      - spi_cs_n high
    * - vin_*
      - Ignored
-     - Ignored until the first input frame start after release
+     - Ignored until the first input frame start after the write side sees
+       the read side ready again
      - Ignored from when the write side sees the reset until the first input
-       frame start after release
+       frame start after it sees the read side ready again
      - Unaffected
    * - vout_r, vout_g, vout_b, vout_de, vout_hs, vout_vs
      - All 0
      - Output continues. Lines whose window closes are black and set
        STATUS.MISSED. Free run 50 ms after the last input line start.
-     - All 0. Free run after release until the first input frame start.
+     - All 0. After release the generator starts in free run and locks as
+       given in section 9.
      - Unaffected
    * - clk_vout
      - Toggles
@@ -289,7 +368,8 @@ a transfer while the logic behind it is in reset.
      - Toggles
      - Unaffected
    * - spi_*
-     - Frames ignored, spi_miso 0
+     - Frames ignored, spi_miso 0. A frame cut by the reset stays ignored
+       until spi_cs_n rises.
      - Normal
      - Normal, except that COEF_DATA3 writes are discarded
      - spi_miso 0, frame logic cleared
@@ -327,7 +407,8 @@ Three modes are constrained and signed off.
    * - bist
      - 10
      - Functional clocks run. A BIST run starts after reset, and vout_de and
-       vout_hs show done and fail.
+       vout_hs show done and fail. The SPI port works as in func mode, and
+       BIST_START and the soft resets have no effect.
 
 
 4. Floorplan and Clocking
@@ -573,13 +654,25 @@ rule below accepts it. Times are in core cycles. W and H are IN_WIDTH and
 IN_HEIGHT, A is the input active time (line start to the last pixel written),
 P the input line period, and T = 1600 + OUT_HBLANK the shortest output line.
 
+The writer and the reader set further limits, which the hardware does not
+check:
+
+* IN_WIDTH must not exceed 2,048, because wider lines wrap the SRAM word
+  address.
+* IN_HEIGHT must not exceed 2,047, because the writer counts lines with 11
+  bits.
+* Each input line, together with the gap before the next line, must take at
+  least 8 core cycles at the FIFO output.
+* H_STEP must stay below 2.0 (0x8000), because the reader's window advances
+  by at most two columns for each output pixel.
+
 The line memory is a ring of R lines, with R = 8 for W up to 1,024 and R = 4
 above. Output line k reads input lines m - 1 to m + 2 (section 8.3). With
 L = clampl(m + 2) being written, it may start when the writer is far enough
 ahead on line L (lead) and will not overwrite line clampl(m - 1) before it has
-been read (reuse). Both conditions are given in section 9. Counted from the start of
-line L, the lead holds from ``max(0, A - 1600) + 48`` and the reuse holds until
-``(R - 3) x P + min(0, A - 1600) - 48``, so the start window is::
+been read (reuse). Both conditions are given in section 9. Counted from the
+start of line L, the lead holds from ``max(0, A - 1600) + 48`` and the reuse
+holds until ``(R - 3) x P + min(0, A - 1600) - 48``, so the start window is::
 
    window = (R - 3) x P - |A - 1600| - 96
 
@@ -828,10 +921,14 @@ FIFO drops the entry and sets STATUS.FIFO_OVF.
 
 Line n counts from 0 at the input frame start, and the pixels of a line are
 numbered x = 0 to W - 1 in arrival order. Pixels beyond W - 1 and lines beyond
-H - 1 are dropped. A line with fewer pixels leaves the rest of its slot
-unchanged. Line n lives in slot pair n mod 4, at base address
-512 x (floor(n / 4) mod 2) when R = 8 and at base 0 when R = 4. Pixel x is in
-the SRAM of parity x mod 2 (SRAM index 2 x pair + parity) at word
+H - 1 are dropped. A pixel is classified once its right neighbor has
+arrived, or at once when it is column W - 1. A line with fewer pixels leaves
+the rest of its slot unchanged, and later lines read those old words as their
+line above. Its last pixel stands in for its own missing right neighbor and is
+classified and written only when the next line starts, so the writer never
+reports such a line as complete. Line n lives in slot pair n mod 4, at base
+address 512 x (floor(n / 4) mod 2) when R = 8 and at base 0 when R = 4. Pixel
+x is in the SRAM of parity x mod 2 (SRAM index 2 x pair + parity) at word
 base + floor(x / 2), as [31:24] tag, [23:16] R, [15:8] G, [7:0] B.
 
 Luma is ``Y = (R + 2G + B + 2) >> 2``.
@@ -892,9 +989,10 @@ for the horizontal SRAM, with cls in bit 5.
 -----------
 
 Tap t of a coefficient word is bits [10t+9:10t], signed 10-bit, with 1.0
-equal to 256. The vertical filter uses taps 0 to 3 (cv) for lines clampl(m - 1 + t). The
-horizontal filter uses taps 0 to H_TAPS - 1 (ch) for columns c + off + t, with
-off = -((H_TAPS - 1) >> 1). For each color and each column u used::
+equal to 256. The vertical filter uses taps 0 to 3 (cv) for lines
+clampl(m - 1 + t). The horizontal filter uses taps 0 to H_TAPS - 1 (ch) for
+columns c + off + t, with off = -((H_TAPS - 1) >> 1). For each color and
+each column u used::
 
    S_v = sum over t of cv_t x P(clampl(m - 1 + t), clampc(u))
    V_u = clamp((S_v + 128) >>> 8, 0, 255)
@@ -913,43 +1011,74 @@ input line time divided by the vertical scale.
 
 In locked mode output lines 0 to 899 are paced by the scheduler. After line
 899 come OUT_VFP blank lines, then OUT_VSYNC lines with vout_vs high, then
-blank lines until line 0 may start. Blank lines are OUT_HTOTAL cycles long.
-The output frame start is the start of the vertical sync, and the panel timing
-registers load there.
+blank lines until line 0 may start. Blank lines are OUT_HTOTAL cycles long,
+and vout_hs is high for the first OUT_HSYNC cycles of each. OUT_VFP = 0 leaves
+out the front porch, and OUT_VSYNC = 0 still gives one sync line. The output
+frame start is the start of the vertical sync, and the panel timing registers
+load there.
 
-The scheduler measures, on the writer's progress and in core cycles, A (line
-start to its last pixel written, for the last complete line), P (between the
-last two line starts) and e (cycles since the current line start). With
-n_w the line being written and L = clampl(m + 2), output line k may start after
-its minimum blanking when both conditions hold:
+Line 0 needs an input frame start that the generator has seen outside free
+run and not yet used. It begins no earlier than 16 cycles after the first
+pixel of that frame is written, so that the scheduler sees the new frame. It
+may begin inside a blank line once that line has run OUT_HBLANK - PROLOGUE
+cycles, which keeps the blanking before it at OUT_HBLANK or longer.
+
+The scheduler measures, on the writer's progress and in core cycles, A, P and
+e. A runs from a line start to the writer's last pixel of that line, for the
+last complete line. P runs between the last two line starts, so during line 0
+of a frame it spans the vertical blanking. e counts the cycles since the
+current line start. A line start is the cycle after the line's first pixel is
+written. A and P saturate at 65,535. With n_w the line being written and
+L = clampl(m + 2), output line k may start after its minimum blanking when
+both conditions hold:
 
 * lead: L < n_w, or L = n_w and the line is complete, or L = n_w and
   e >= max(0, A - 1600) + 48
 * reuse: with q = clampl(m - 1) + R - n_w, q >= 1 and
-  q x P - e + min(0, A - 1600) >= 48
+  q x P - e + min(0, A - 1600) >= 48, where q is limited to 15
+
+The decision is taken on the writer's state of six cycles before, and the line
+begins seven cycles after that state. The 48-cycle margins cover this delay.
+While the reuse condition holds and the lead condition does not, the line
+waits in its blanking.
 
 If the reuse condition fails while the line waits, its window is missed. The
 line is then output black (1600 pixels of 0 with vout_de high) and
-STATUS.MISSED is set. During each active line the reader also checks that the
-writer stays at least 8 pixels ahead on line L when L = n_w, and that the
-writer has not reached, in line clampl(m - 1) + R, a column still to be read on
-line clampl(m - 1). On failure the rest of the line is black and STATUS.MISSED
-is set.
+STATUS.MISSED is set. While a line is read the reader also checks each column
+fetch against the writer. The fetch fails when line L has not been reached
+yet, or when L = n_w, the line is not complete and the writer has written
+fewer than the highest column fetched plus 8 pixels. It also fails when the
+writer has passed line clampl(m - 1) + R, or is in that line and has written
+more than the lowest column fetched less 4 pixels. On a failure the rest of
+the line is black and STATUS.MISSED is set.
 
-An input frame start while the output is in lines 0 to 899 ends the output
-frame. STATUS.FRAME_ABORT is set, the generator outputs OUT_VFP blank lines and
-OUT_VSYNC sync lines, and restarts at output line 0.
+An input frame start while the output is in lines 0 to 899, the blanking
+between them included, ends the output frame and sets STATUS.FRAME_ABORT. A
+line being output is finished black and keeps its 1600 cycles. Its reader
+check fails against the new frame, and those failures do not set
+STATUS.MISSED. A line still waiting in its blanking is not output. OUT_VFP
+blank lines and OUT_VSYNC sync lines follow, and line 0 of the new frame
+begins by the rule above.
 
-The generator free-runs when CTRL.SCALER_EN is 0 or when no input line has
-started for 50 ms (5,000,000 core cycles, counted from the last input line
-start). A free-run frame is OUT_HTOTAL x OUT_VTOTAL cycles. vout_vs is high
-for its first OUT_VSYNC lines and vout_hs for the first OUT_HSYNC cycles of
-each line. The active area of 1600 x 900 starts at line OUT_VSYNC + OUT_VBP and
-pixel column OUT_HTOTAL - 1600 of each line and shows the BG color. After
-either reset the generator starts in free run. It leaves free run at the first
-input frame start with SCALER_EN set. The free-run frame ends there without
-FRAME_ABORT, OUT_VFP blank lines and OUT_VSYNC sync lines follow, and locked
-output continues from line 0. STATUS.LOCKED is 1 in locked mode.
+The generator free-runs when CTRL.SCALER_EN is 0 or when the writer has
+started no input line for 50 ms (5,000,000 core cycles, counted from the last
+line start). After a data-path reset the time-out counts as expired until the
+first input line starts. A free-run frame is
+OUT_HTOTAL x OUT_VTOTAL cycles. vout_vs is high for its first OUT_VSYNC lines
+and stays low for OUT_VSYNC = 0. vout_hs is high for the first OUT_HSYNC
+cycles of each line. The active area of 1600 x 900 starts at line
+OUT_VSYNC + OUT_VBP and pixel column OUT_HTOTAL - 1600 of each line and shows
+the BG color. OUT_VFP is not used in free run.
+
+Locked output turns to free run at the end of the active line in progress, or
+at once in blanking, and the new free-run frame starts at its first line with
+an output frame start. FRAME_ABORT is not set. After either reset the
+generator starts in free run. It leaves free run only at the end of a free-run
+frame, when neither free-run condition holds any more. It then outputs
+OUT_VSYNC sync lines and blank lines until line 0 may begin. An input frame
+start during the free-run frame is not used. Locking therefore takes the rest
+of the free-run frame and up to one input frame. STATUS.LOCKED is 1 whenever the
+generator is out of free run, the sync and blank lines before line 0 included.
 
 Outside the active area the RGB outputs are 0. In locked mode, black lines and
 blanking are 0 as well.
@@ -959,10 +1088,13 @@ blanking are 0 as well.
 =================================
 
 The power virus sets the grid load. It runs for less than 40,000 core cycles
-with STRESS set, which enables every port of every SRAM in every cycle, at the
-virus timing of section 7.2. The input is a one-pixel checkerboard that inverts
-every pixel bit from pixel to pixel and from line to line (pixel (x, n) is
-0x5A3CC3 when x + n is even and 0xA5C33C when it is odd). Scaling is 320 x 180 to 1600 x 900, the
+with STRESS set, at the virus timing of section 7.2. STRESS enables every
+port of every SRAM in every cycle, with a discarded read wherever no access is
+needed (Admiral-SCL Interface Specification, section 5). Port B of a line
+SRAM is idle only in a cycle in which a needed read meets port A on one word.
+The input is a one-pixel checkerboard that inverts every pixel bit from pixel
+to pixel and from line to line (pixel (x, n) is 0x5A3CC3 when x + n is even
+and 0xA5C33C when it is odd). Scaling is 320 x 180 to 1600 x 900, the
 largest upscale (H_STEP = V_STEP = 0x0CCD). The run prints the duty of each
 SRAM port and fails below 95%, fails on any missed window, and prints the
 figure pixels_per_cycle, scaled output pixels over core cycles within active
@@ -1016,20 +1148,48 @@ shift in shift mode.
 ----------------
 
 ``mbist`` runs March C- on all words of the ten SRAMs through their BIST
-ports, first with the all-0 background and then with the all-1 background::
+ports, one operation per cycle, first with the all-0 background (b = 0) and
+then with the all-1 background (b = 1)::
 
-   ⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇕(r0)
+   ⇑(w b) ⇑(r b, w ~b) ⇑(r ~b, w b) ⇓(r b, w ~b) ⇓(r ~b, w b) ⇑(r b)
 
-On the two-port SRAMs port A performs the writes and reads, and port B reads
-each word as well, never on the word that port A addresses in the same cycle.
-In bist mode a run starts after reset, and in func mode writing
-CTRL.BIST_START starts one while the data path is idle (SCALER_EN = 0).
-Results are in BIST_STATUS and, in bist mode, on vout_de and vout_hs. A run
-overwrites the SRAM contents, so coefficients must be written again after it.
+The elements step through the 1,024 line-SRAM addresses, and the coefficient
+SRAMs take part in the steps on addresses 0 to 63, in the same order. On the
+two-port SRAMs port A performs the writes and reads. In each read cycle port B
+reads the word that port A finished in the step before and checks that it
+holds the value last written, so the two ports never address one word in the
+same cycle. Read data are compared two cycles after the access, and a mismatch
+sets the SRAM's bit of the fail map at once. A run leaves all ones in every
+SRAM, so coefficients must be written again after it.
+
+In bist mode a run starts in the first cycle after the core reset ends. In
+func mode writing CTRL.BIST_START starts one. The data path should then be
+idle (SCALER_EN = 0), which the hardware does not enforce. BIST_START is
+ignored in bist mode and while a run is in progress. Results are in
+BIST_STATUS and, in bist mode, on vout_de and vout_hs.
 
 BIST_EN is one clk_core register in ``mbist``, and no SRAM is accessed in the
 two cycles on either side of its change (the PDK's SRAM datasheet, section
-Operation Tables, asks for one). A run follows this order: ``mem_hold`` is
-raised and blocks all functional SRAM enables, two cycles pass, BIST_EN rises,
-two cycles pass, the march runs, accesses stop, two cycles pass, BIST_EN
-falls, two cycles pass, and ``mem_hold`` is released.
+Operation Tables, asks for one). ``mem_hold`` blocks every functional SRAM
+enable, STRESS accesses included, at the SRAM pins. A run follows the sequence
+below, in clk_core cycles counted from the cycle in which the start pulse is
+seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Event
+   * - 1
+     - ``mem_hold`` high, RUNNING set, DONE, FAIL and the fail map cleared
+   * - 3
+     - BIST_EN high
+   * - 6
+     - First march access at the SRAM pins
+   * - 20,485
+     - Last march access
+   * - 20,488
+     - BIST_EN low, last compare done
+   * - 20,490
+     - ``mem_hold`` low, RUNNING cleared, DONE set

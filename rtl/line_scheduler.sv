@@ -42,9 +42,10 @@ module line_scheduler
 
   // cycles since the last input line start
   always_ff @(posedge clk or negedge rst_n) begin
+    // No input has been seen after a reset, so the generator starts in free run.
     if (!rst_n) begin
       elapsed       <= '0;
-      input_timeout <= 1'b0;
+      input_timeout <= 1'b1;
     end else if (wr_line_start) begin
       elapsed       <= 23'd1;
       input_timeout <= 1'b0;
