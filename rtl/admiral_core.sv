@@ -97,7 +97,7 @@ module admiral_core
   spi_slave u_spi_slave (
     .clk_spi     (clk_spi_muxed),
     .rst_n       (rst_n),
-    .cs_clear_en (!shift_mode),
+    .cs_clear_en (func_mode | bist_mode),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
