@@ -10,12 +10,17 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit
 # A constraint that matches nothing is only a warning in both tools, so the
 # logs are searched for it and the stage fails.
 UNMATCHED_SYNTHESIS := SDC-002
+
+# A cell between a pad and its port (OUT-018) leaves the pad ring unplaceable,
+# so synthesis fails on it too.
+PAD_PORT_SYNTHESIS := OUT-018
 UNMATCHED_LAYOUT    := WARNING STA-03[5-6][0-9]\].* not found|WARNING STA-0471\]
 
 # $(call synthesize,OUT_DIR,SOURCES)
 define synthesize
 $(SYNTHESIS) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1
 ! grep -E '$(UNMATCHED_SYNTHESIS)' $(1)/synth.log
+! grep -E '$(PAD_PORT_SYNTHESIS)' $(1)/synth.log
 endef
 
 # $(call layout,SCRIPT,OUT_DIR,LOG,VARIABLES)
