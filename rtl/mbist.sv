@@ -60,9 +60,8 @@ module mbist (
   logic   active_clk;
   logic   clock_enable;
 
-  // Every register here holds still while idle and no start is pending; the
-  // gate stays open in reset so the registers take their reset values at an edge
-  assign clock_enable = start | (state != IDLE) | ~rst_n;
+  // Every register here holds still while idle and no start is pending
+  assign clock_enable = start | (state != IDLE);
 
   clock_gate u_gate (
     .clk     (clk),

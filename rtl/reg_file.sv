@@ -142,11 +142,9 @@ module reg_file
 
   logic config_clk;
 
-  // Each gate also opens while reset is held, so the banks load their reset
-  // values at a clock edge even where the reset input never shows a falling edge
   clock_gate u_config_gate (
     .clk     (clk),
-    .enable  (write_strobe | ~rst_n),
+    .enable  (write_strobe),
     .test_en (scan_en),
     .gclk    (config_clk)
   );
@@ -295,7 +293,7 @@ module reg_file
 
   clock_gate u_input_shadow_gate (
     .clk     (clk),
-    .enable  (in_frame_start | ~rst_n),
+    .enable  (in_frame_start),
     .test_en (scan_en),
     .gclk    (input_shadow_clk)
   );
@@ -338,7 +336,7 @@ module reg_file
 
   clock_gate u_output_shadow_gate (
     .clk     (clk),
-    .enable  (out_frame_start | ~rst_n),
+    .enable  (out_frame_start),
     .test_en (scan_en),
     .gclk    (output_shadow_clk)
   );
@@ -408,7 +406,7 @@ module reg_file
 
   clock_gate u_response_gate (
     .clk     (clk),
-    .enable  (read_strobe | ~rst_n),
+    .enable  (read_strobe),
     .test_en (scan_en),
     .gclk    (response_clk)
   );
