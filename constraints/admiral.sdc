@@ -125,9 +125,12 @@ if {$mode ne "shift"} {
 # SPI (clk_spi)
 # ============================================================================
 
+# A mode 0 master changes spi_mosi and spi_cs_n on the falling clk_spi edge,
+# so their budget counts from that edge. spi_miso leaves on the rising edge
+# and is sampled on the next one.
 if {$mode ne "shift"} {
-  set_input_delay  -clock clk_spi -max 20.0 $spi_inputs
-  set_input_delay  -clock clk_spi -min  0.0 $spi_inputs
+  set_input_delay  -clock clk_spi -clock_fall -max 20.0 $spi_inputs
+  set_input_delay  -clock clk_spi -clock_fall -min  0.0 $spi_inputs
   set_output_delay -clock clk_spi -max 20.0 $spi_output
   set_output_delay -clock clk_spi -min  0.0 $spi_output
 }
