@@ -64,7 +64,7 @@ proc port_reached {net depth} {
 set scan_out [dict create]
 foreach inst [$block getInsts] {
   if {![string match *scan_tie* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
-  set port [port_reached [[$inst findITerm X] getNet] 3]
+  set port [port_reached [[$inst findITerm X] getNet] 8]
   if {[regexp {^vout_r\[(\d)\]$} $port -> chain]} {
     dict set scan_out $chain $inst
   }
