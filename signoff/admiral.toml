@@ -96,8 +96,17 @@ reason = "the SPI logic takes rst_n unsynchronized, because clk_spi runs only wi
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+to     = ["u_core.u_clk_rst.u_core_reset.*", "u_core.u_clk_rst.u_vin_reset.*"]
 modes  = ["func"]
 reason = "rst_n asserts at once and is released through the two-stage reset synchronizers of clk_core and clk_vin"
+
+# The check follows rst_n through the synchronizers' asynchronous clears into
+# every register that they reset.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "registers behind the reset synchronizers take rst_n's assertion asynchronously, which needs no clock, and their release from the synchronizers' last stage, which is synchronous to their own clock"
 
 # In shift the reset synchronizers are bypassed, and in bist the test mode
 # gates the SPI and soft-reset clears with rst_n.
