@@ -752,7 +752,7 @@ BIST_STATUS holds the result of the last run.
      - A run is in progress
 
 Starting a run clears DONE, FAIL and the fail map and sets RUNNING. A failing
-compare sets its map bit and FAIL at once, while the run goes on. At the end
+compare sets its map bit and FAIL one cycle later, while the run goes on. At the end
 RUNNING clears and DONE sets, and the fields hold until the next start. A run
 starts when the core reset ends in bist mode, and on a BIST_START write in func
 mode. BIST_START is ignored in bist mode and while RUNNING is 1. A run takes

@@ -1159,7 +1159,7 @@ two-port SRAMs port A performs the writes and reads. In each read cycle port B
 reads the word that port A finished in the step before and checks that it
 holds the value last written, so the two ports never address one word in the
 same cycle. Read data are compared two cycles after the access, and a mismatch
-sets the SRAM's bit of the fail map at once. A run leaves all ones in every
+sets the SRAM's bit of the fail map one cycle after the compare. A run leaves all ones in every
 SRAM, so coefficients must be written again after it.
 
 In bist mode a run starts in the first cycle after the core reset ends. In

@@ -267,7 +267,8 @@ module mbist (
   // Compare pipeline
   // ==========================================================================
 
-  // Stage 0 is the cycle the access is at the SRAM pins; data is compared at stage 2
+  // Stage 0 is the cycle the access is at the SRAM pins; data is compared at
+  // stage 2 and the result joins the fail map at stage 3.
   logic [2:0] check_a;
   logic [2:0] check_b;
   logic [2:0] check_coef;
@@ -291,6 +292,7 @@ module mbist (
   end
 
   logic [9:0] mismatch;
+  logic [9:0] stage3_mismatch;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -301,13 +303,23 @@ module mbist (
     mismatch[9] = check_coef[2] & (rdata_h != {64{expect_a[2]}});
   end
 
+  // The compare is registered on its own, because the read data crosses the
+  // core from the SRAMs. The last compare still lands before done is set.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_mismatch <= '0;
+    end else begin
+      stage3_mismatch <= mismatch;
+    end
+  end
+
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_map <= '0;
     end else if (state == IDLE && start) begin
       fail_map <= '0;
     end else begin
-      fail_map <= fail_map | mismatch;
+      fail_map <= fail_map | stage3_mismatch;
     end
   end
 

@@ -55,22 +55,27 @@ module pixel_classifier #(
   // The left column is kept only as its matches against each arriving pixel
   // and its luma, which is all that scoring needs of it.
 
-  column_entry      newest;
-  column_entry      middle;
-  logic [3:0]       arrival_match;
-  logic             newest_fresh;
-  logic             newest_pending;
-  logic             middle_pending;
-  logic             column_clock;
-  logic             event_next;
-  logic             event_break;
-  logic             event_end;
-  logic             event_valid;
-  column_entry      centre;
-  logic [3:0][23:0] right_pixel;
-  logic [3:0]       left_match;
-  logic [7:0]       centre_luma;
-  logic [7:0]       left_luma;
+  column_entry newest;
+  column_entry middle;
+  logic [3:0]  arrival_match;
+  logic [3:0]  newest_self;
+  logic [3:1]  middle_self;
+  logic [3:0]  cross_match;
+  logic [7:0]  newest_luma;
+  logic        newest_pending;
+  logic        newest_waiting;
+  logic        column_clock;
+  logic        event_next;
+  logic        event_break;
+  logic        event_end;
+  logic        event_valid;
+  column_entry centre;
+  logic [3:0]  centre_self;
+  logic [3:0]  right_match;
+  logic [3:0]  left_match;
+  logic [7:0]  centre_luma;
+  logic [7:0]  right_luma;
+  logic [7:0]  left_luma;
 
   clock_gate column_gate (
     .clk     (clk),
@@ -85,6 +90,8 @@ module pixel_classifier #(
     end
   end
 
+  assign newest_luma = luma(newest.pixel[0]);
+
   always_ff @(posedge column_clock) begin
     newest.first       <= column_first;
     newest.last        <= column_last;
@@ -93,49 +100,53 @@ module pixel_classifier #(
     newest.side        <= column_side;
     newest.pixel       <= column_pixel;
     newest.left_match  <= arrival_match;
-    newest.left_luma   <= luma(newest.pixel[0]);
+    newest.left_luma   <= newest_luma;
     middle             <= newest;
+    middle_self        <= newest_self[3:1];
+  end
+
+  // Column matches
+  // Both candidate columns are compared in parallel, so that the event
+  // decision selects a few result bits instead of the pixel buses.
+  always_comb begin
+    for (int line = 0; line < 4; line++) begin
+      newest_self[line] = newest.pixel[line] == newest.pixel[0];
+      cross_match[line] = newest.pixel[line] == middle.pixel[0];
+    end
   end
 
   // Scoring events
-  assign event_next  = newest_fresh & ~newest.first;
-  assign event_break = newest_fresh & newest.first & middle_pending;
-  assign event_end   = ~newest_fresh & newest_pending & newest.last;
-  assign event_valid = event_next | event_break | event_end;
+  // The events are registered from the arriving column, one cycle ahead of
+  // their use, because they select the whole window.
+  assign newest_waiting = newest_pending & ~event_end;
+  assign event_valid    = event_next | event_break | event_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest_fresh   <= 1'b0;
       newest_pending <= 1'b0;
-      middle_pending <= 1'b0;
+      event_next     <= 1'b0;
+      event_break    <= 1'b0;
+      event_end      <= 1'b0;
     end else begin
-      newest_fresh <= column_valid;
-      if (column_valid) begin
-        newest_pending <= 1'b1;
-      end else if (event_end) begin
-        newest_pending <= 1'b0;
-      end
-      if (column_valid) begin
-        middle_pending <= newest_pending & ~event_end;
-      end else if (event_next | event_break) begin
-        middle_pending <= 1'b0;
-      end
+      newest_pending <= column_valid | newest_waiting;
+      event_next     <= column_valid & ~column_first;
+      event_break    <= column_valid & column_first & newest_waiting;
+      event_end      <= ~column_valid & newest_waiting & newest.last;
     end
   end
 
   // Window with edge replacement
+  // The middle column's luma is the newest column's left luma.
   assign centre      = event_end ? newest : middle;
-  assign right_pixel = event_next ? newest.pixel : centre.pixel;
-
-  assign centre_luma = luma(centre.pixel[0]);
+  assign centre_self = event_end ? newest_self : {middle_self, 1'b1};
+  assign right_match = event_next ? cross_match : centre_self;
+  assign centre_luma = event_end ? newest_luma : newest.left_luma;
+  assign right_luma  = (event_next | event_end) ? newest_luma : newest.left_luma;
 
   always_comb begin
     if (centre.first) begin
-      left_match[0] = 1'b1;
-      for (int line = 1; line < 4; line++) begin
-        left_match[line] = centre.pixel[line] == centre.pixel[0];
-      end
-      left_luma = centre_luma;
+      left_match = centre_self;
+      left_luma  = centre_luma;
     end else begin
       left_match = centre.left_match;
       left_luma  = centre.left_luma;
@@ -164,15 +175,9 @@ module pixel_classifier #(
   logic                  stage1_clock;
 
   // Matches against the centre
-  always_comb begin
-    match[3:0] = left_match;
-    for (int line = 0; line < 4; line++) begin
-      match[4 + line] = right_pixel[line] == centre.pixel[0];
-    end
-    for (int line = 1; line < 4; line++) begin
-      match[7 + line] = centre.pixel[line] == centre.pixel[0];
-    end
-  end
+  assign match[3:0]  = left_match;
+  assign match[7:4]  = right_match;
+  assign match[10:8] = centre_self[3:1];
 
   // Run length
   // stage1_run holds the run of the previous scored pixel, which is the left
@@ -208,7 +213,7 @@ module pixel_classifier #(
     stage1_frame_start <= centre.frame_start;
     stage1_match       <= match;
     stage1_luma_left   <= left_luma;
-    stage1_luma_right  <= luma(right_pixel[0]);
+    stage1_luma_right  <= right_luma;
     stage1_luma_centre <= centre_luma;
     stage1_luma_above  <= luma(centre.pixel[1]);
     stage1_tag_above   <= centre.tag;
