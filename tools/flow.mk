@@ -35,3 +35,28 @@ DEF=$(1) IMAGE=$(2) $(PICTURE) flow/image.tcl > $(2:.png=_image.log) 2>&1
 endef
 
 TOOL_VERSIONS = $(SYNTHESIS) --version; laypnr --version; openroad -version
+
+# GDS: KLayout with the kit's technology; seal ring and metal fill from the
+# kit's own scripts, run where they lie
+KLAYOUT     := klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_ENV     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+
+# $(call merge_gds,DEF,GDS)
+define merge_gds
+$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(2:.gds=.log) 2>&1 || (tail -20 $(2:.gds=.log); false)
+endef
+
+# $(call seal_ring,GDS_IN,GDS_OUT,DIE_SIZE)
+define seal_ring
+$(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(1) -rd output=$(2) \
+  -rd width=$(3) -rd height=$(3) > $(2:.gds=.log) 2>&1 || (tail -20 $(2:.gds=.log); false)
+endef
+
+# $(call metal_fill,GDS_IN,GDS_OUT): the kit's Activ and poly fill did not
+# end within half an hour on a die of this size, so it fills metal only
+define metal_fill
+$(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(1) \
+  > $(2:.gds=_fill.log) 2>&1 || (tail -20 $(2:.gds=_fill.log); false)
+endef
