@@ -3,6 +3,8 @@
 # ============================================================================
 
 include tools/flow.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 BUILD    ?= build
 RTL      ?= rtl/admiral_pkg.sv $(filter-out rtl/admiral_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -16,15 +18,26 @@ LEF_ARGS := $(addprefix --lef ,$(LEFS))
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+ROUTE_DIR     := $(BUILD)/route
+FINAL_DIR     := $(BUILD)/final
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/libraries.tcl flow/settings.tcl tools/flow.mk
+POST_PLACE  := flow/scenes.tcl flow/queries.tcl
 
-.PHONY: synth floorplan place check-floorplan test-check-floorplan FORCE
+# Timing reports of each sign-off mode at the slow and the fast corner
+SCENE_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow fast,$(1)/timing_$(mode)_$(corner).txt))
+
+.PHONY: synth floorplan place cts global-route route gds check-floorplan test-check-floorplan FORCE
 
 synth: $(SYNTH_DIR)/admiral.v
 floorplan: $(FLOORPLAN_DIR)/scan.odb $(FLOORPLAN_DIR)/floorplan.png
 place: $(PLACE_DIR)/place.odb $(PLACE_DIR)/place.png $(PLACE_DIR)/timing_func.txt
+cts: $(CTS_DIR)/clock_tree.odb $(call SCENE_REPORTS,$(CTS_DIR))
+global-route: $(ROUTE_DIR)/global_route.odb $(call SCENE_REPORTS,$(ROUTE_DIR)/global)
+route: $(ROUTE_DIR)/route.odb $(call SCENE_REPORTS,$(ROUTE_DIR)) $(FINAL_DIR)/admiral.png
+gds: $(FINAL_DIR)/admiral.gds
 
 # ============================================================================
 # Content hashes: a stage runs again only when its inputs' bytes change
@@ -45,6 +58,15 @@ $(FLOORPLAN_DIR)/inputs.sha256: FORCE
 
 $(PLACE_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(CTS_DIR)/inputs.sha256: FORCE
+	$(call inputs_hash,flow/clock_tree.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(ROUTE_DIR)/inputs.sha256: FORCE
+	$(call inputs_hash,flow/global_route.tcl flow/detail_route.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FINAL_DIR)/inputs.sha256: FORCE
+	$(call inputs_hash,flow/merge_gds.py tools/flow.mk)
 
 # ============================================================================
 # Stages
@@ -74,6 +96,45 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/scan_stitch.odb
 $(PLACE_DIR)/timing_func.txt: $(PLACE_DIR)/place.odb flow/report_timing.tcl
 	$(call layout,flow/report_timing.tcl,$(PLACE_DIR),timing_func.log,IN_DB=$< MODE=func)
 
+$(CTS_DIR)/clock_tree.odb: $(PLACE_DIR)/place.odb $(CTS_DIR)/inputs.sha256
+	$(call layout,flow/clock_tree.tcl,$(CTS_DIR),clock_tree.log,IN_DB=$<)
+
+$(ROUTE_DIR)/global_route.odb: $(CTS_DIR)/clock_tree.odb $(ROUTE_DIR)/inputs.sha256
+	$(call layout,flow/global_route.tcl,$(ROUTE_DIR),global_route.log,IN_DB=$<)
+
+# Detailed routing also writes the sign-off views into the final folder
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/global_route.odb
+	@mkdir -p $(FINAL_DIR)
+	$(call layout,flow/detail_route.tcl,$(ROUTE_DIR),route.log,IN_DB=$< FINAL_DIR=$(FINAL_DIR))
+
+$(FINAL_DIR)/admiral.odb $(FINAL_DIR)/admiral.def: $(ROUTE_DIR)/route.odb
+	@test -f $@
+
+# GDS: the routed DEF with the kit's cell layouts, then seal ring and fill
+$(FINAL_DIR)/merged.gds: $(FINAL_DIR)/admiral.def $(FINAL_DIR)/inputs.sha256
+	$(call merge_gds,$<,$@)
+
+$(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds
+	$(call seal_ring,$<,$@,$$(awk '$$2 == "die_size" {print $$3}' $(FLOORPLAN_DIR)/size.tcl))
+
+$(FINAL_DIR)/admiral.gds: $(FINAL_DIR)/sealed.gds
+	$(call metal_fill,$<,$@)
+
+# Timing of one mode and corner: placement estimates after the tree, global
+# routes, and extraction after detailed routing
+$(CTS_DIR)/timing_%.txt: $(CTS_DIR)/clock_tree.odb flow/report_scene.tcl
+	$(call layout,flow/report_scene.tcl,$(CTS_DIR),report_$*.log,IN_DB=$< $(call scene_of,$*) PARASITICS=placement)
+
+$(ROUTE_DIR)/global/timing_%.txt: $(ROUTE_DIR)/global_route.odb flow/report_scene.tcl
+	@mkdir -p $(@D)
+	$(call layout,flow/report_scene.tcl,$(@D),report_$*.log,IN_DB=$< $(call scene_of,$*) PARASITICS=global)
+
+$(ROUTE_DIR)/timing_%.txt: $(ROUTE_DIR)/route.odb flow/report_scene.tcl
+	$(call layout,flow/report_scene.tcl,$(ROUTE_DIR),report_$*.log,IN_DB=$< $(call scene_of,$*) PARASITICS=extraction)
+
+# MODE_CORNER of a report's name as the variables of its script
+scene_of = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
+
 %.png: %.odb
 	$(call picture,$*.def,$@)
 
@@ -90,3 +151,100 @@ test-check-floorplan:
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_miss/placed.def --settings flow/settings.tcl \
 	  $(LEF_ARGS) > $(BUILD)/floorplan_miss.txt; test $$? -eq 1
 	grep '^FAIL' $(BUILD)/floorplan_miss.txt
+
+# ============================================================================
+# Netlist simulation: scan shift, reset from unknown, memory BIST
+# ============================================================================
+
+# The placed database for now; the routed one once it exists
+NETLIST_DB ?= $(PLACE_DIR)/place.odb
+SIM_DIR    := $(BUILD)/sim
+
+KIT_VIEWS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS     := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v
+KIT_SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+                   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+PIN_MODELS      := $(filter-out %_udp.v %_behavioral_bm_bist.v %_ideal.v,$(CELL_MODELS) $(KIT_SRAM_MODELS))
+
+# BIST runs on the testbench's SRAM models, which check the access rules,
+# and on the kit's where those are missing. The reset check keeps the kit's,
+# which start unknown.
+BIST_SRAM_MODELS ?= $(or $(wildcard tb/models/RM_IHPSG13_*.v),$(KIT_SRAM_MODELS))
+
+SIM_NETLIST := $(SIM_DIR)/admiral.v
+SCAN_FILES  := $(CELL_MODELS) $(KIT_SRAM_MODELS) tests/netlist/scan_shift_tb.sv -f $(SIM_DIR)/chains.f
+RESET_FILES := $(CELL_MODELS) $(KIT_SRAM_MODELS) tests/netlist/reset_tb.sv
+BIST_FILES  := $(CELL_MODELS) $(BIST_SRAM_MODELS) tests/netlist/bist_tb.sv
+
+.PHONY: scan-sim reset-sim bist-sim test-netlist-sim
+
+$(SIM_NETLIST): $(NETLIST_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call layout,scripts/write_netlist.tcl,$(SIM_DIR),write_netlist.log,IN_DB=$< NETLIST=$@)
+
+$(SIM_DIR)/chains.f: $(SIM_NETLIST) scripts/scan_chains.py scripts/gate_netlist.py
+	python3 scripts/scan_chains.py --netlist $< --models $(PIN_MODELS) --plusargs $@ --report $(SIM_DIR)/chains.txt
+
+scan-sim: $(SIM_DIR)/chains.f
+	$(call simulate,scan_shift_tb,$(SIM_DIR)/scan.log,$(SIM_NETLIST) $(SCAN_FILES))
+	grep 'SCAN PASS' $(SIM_DIR)/scan.log
+
+# clk_vin at 20 MHz, where the reset is shortest against it, and at 100 MHz
+reset-sim: $(SIM_NETLIST)
+	$(call simulate,reset_tb,$(SIM_DIR)/reset_vin20.log,$< $(RESET_FILES) +vin_period_ns=50)
+	grep 'RESET PASS' $(SIM_DIR)/reset_vin20.log
+	$(call simulate,reset_tb,$(SIM_DIR)/reset_vin100.log,$< $(RESET_FILES) +vin_period_ns=10)
+	grep 'RESET PASS' $(SIM_DIR)/reset_vin100.log
+
+bist-sim: $(SIM_NETLIST)
+	$(call simulate,bist_tb,$(SIM_DIR)/bist.log,$< $(BIST_FILES))
+	grep 'BIST PASS' $(SIM_DIR)/bist.log
+
+# Each check must fail, by its own finding, on a netlist copy with one fault:
+# a scan flop without scan enable, a chain link tied off, a reset
+# synchronizer without reset, and one SRAM read bit stuck at 1
+FAULTS := $(SIM_DIR)/faults
+
+test-netlist-sim: $(SIM_DIR)/chains.f
+	@mkdir -p $(FAULTS)
+	python3 scripts/netlist_fault.py --netlist $(SIM_NETLIST) --models $(PIN_MODELS) \
+	  --tie 'u_core.u_clk_rst.rst_dp_q*' SCE 0 --output $(FAULTS)/scan_enable.v
+	$(call simulate_failing,scan_shift_tb,$(FAULTS)/scan_enable.log,$(FAULTS)/scan_enable.v $(SCAN_FILES))
+	grep 'SCAN FAIL' $(FAULTS)/scan_enable.log
+	python3 scripts/netlist_fault.py --netlist $(SIM_NETLIST) --models $(PIN_MODELS) \
+	  --tie 'u_core.u_clk_rst.rst_dp_q*' SCD 0 --output $(FAULTS)/scan_link.v
+	! python3 scripts/scan_chains.py --netlist $(FAULTS)/scan_link.v --models $(PIN_MODELS) \
+	  --plusargs $(FAULTS)/scan_link.f --report $(FAULTS)/scan_link.txt
+	grep '^FAIL' $(FAULTS)/scan_link.txt
+	python3 scripts/netlist_fault.py --netlist $(SIM_NETLIST) --models $(PIN_MODELS) \
+	  --tie 'u_core.u_clk_rst.u_core_reset.*' RESET_B 1 --output $(FAULTS)/reset_sync.v
+	$(call simulate_failing,reset_tb,$(FAULTS)/reset_sync.log,$(FAULTS)/reset_sync.v $(RESET_FILES))
+	grep 'RESET FAIL' $(FAULTS)/reset_sync.log
+	python3 scripts/netlist_fault.py --netlist $(SIM_NETLIST) --models $(PIN_MODELS) \
+	  --stuck 'u_core.u_coef_memory.u_vertical_sram.u_macro' A_DOUT 3 1 --output $(FAULTS)/sram_read.v
+	$(call simulate_failing,bist_tb,$(FAULTS)/sram_read.log,$(FAULTS)/sram_read.v $(BIST_FILES))
+	grep 'BIST FAIL' $(FAULTS)/sram_read.log
+
+# ============================================================================
+# Equivalence, early sign-off and CI
+# ============================================================================
+
+EQUIV_DIR := $(BUILD)/equiv
+EARLY_DIR := $(BUILD)/signoff/admiral.early
+
+.PHONY: equiv early ci
+
+# The placed netlist, the last one that CI builds, against the RTL
+equiv: $(PLACE_DIR)/place.odb
+	$(call equivalence,$(EQUIV_DIR),$(PLACE_DIR)/place.odb,$(RTL))
+
+# Constraints of every mode held to the locked limits, on the placed layout
+early: $(PLACE_DIR)/place.odb
+	signoff run signoff/admiral.toml -j 4 --early $(PLACE_DIR)/place.def --out $(EARLY_DIR)
+
+ci:
+	.ci/run
