@@ -236,7 +236,7 @@ test-netlist-sim: $(SIM_DIR)/chains.f
 EQUIV_DIR := $(BUILD)/equiv
 EARLY_DIR := $(BUILD)/signoff/admiral.early
 
-.PHONY: equiv early ci
+.PHONY: equiv early check
 
 # The placed netlist, the last one that CI builds, against the RTL
 equiv: $(PLACE_DIR)/place.odb
@@ -246,5 +246,6 @@ equiv: $(PLACE_DIR)/place.odb
 early: $(PLACE_DIR)/place.odb
 	signoff run signoff/admiral.toml -j 4 --early $(PLACE_DIR)/place.def --out $(EARLY_DIR)
 
-ci:
-	.ci/run
+# Every landing's test steps
+check:
+	BUILD=$(BUILD) scripts/check.sh
