@@ -866,10 +866,10 @@ resource, and for the cases outside normal operation.
        The line never counts as complete, so output lines that need it wait
        for the next line or miss their windows. IN_ACTIVE is not updated.
    * - Input frame start in free run
-     - Not used. The free-run frame runs to its end. When neither free-run
-       condition holds then, OUT_VSYNC sync lines and blank lines follow, and
-       line 0 begins after the next input frame start (specification
-       section 9).
+     - With SCALER_EN set, the free-run frame ends at once, OUT_VSYNC sync
+       lines and blank lines follow, and line 0 of that input frame begins
+       by the line-memory rule (specification section 9). With SCALER_EN
+       clear the frame start is not used.
    * - SCALER_EN set without input after a reset
      - The generator stays in free run. After a reset no input line has been
        seen, so the 50 ms time-out counts as expired until the first input

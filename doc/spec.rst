@@ -1073,11 +1073,11 @@ the BG color. OUT_VFP is not used in free run.
 Locked output turns to free run at the end of the active line in progress, or
 at once in blanking, and the new free-run frame starts at its first line with
 an output frame start. FRAME_ABORT is not set. After either reset the
-generator starts in free run. It leaves free run only at the end of a free-run
-frame, when neither free-run condition holds any more. It then outputs
-OUT_VSYNC sync lines and blank lines until line 0 may begin. An input frame
-start during the free-run frame is not used. Locking therefore takes the rest
-of the free-run frame and up to one input frame. STATUS.LOCKED is 1 whenever the
+generator starts in free run. It leaves free run at the first input frame
+start that comes with CTRL.SCALER_EN set, cutting the free-run frame short,
+and outputs OUT_VSYNC sync lines and then blank lines until line 0 of that
+input frame may begin. It also leaves free run at the end of a free-run frame
+when neither free-run condition holds any more. STATUS.LOCKED is 1 whenever the
 generator is out of free run, the sync and blank lines before line 0 included.
 
 Outside the active area the RGB outputs are 0. In locked mode, black lines and

@@ -108,7 +108,7 @@ module timing_gen
       free_first_col  <= out_htotal - 12'(OUT_W);
       free_first_line <= {7'd0, out_vsync} + {5'd0, out_vbp};
       free_end_line   <= {7'd0, out_vsync} + {5'd0, out_vbp} + 11'(OUT_H);
-      free_request    <= !scaler_en || input_timeout;
+      free_request    <= !scaler_en || (input_timeout && !wr_frame_start);
     end
   end
 
@@ -122,10 +122,10 @@ module timing_gen
       frame_ready <= 1'b0;
       arm_count   <= '0;
     end else begin
-      if (state == S_FREE) begin
-        frame_ready <= 1'b0;
-      end else if (wr_frame_start) begin
+      if (wr_frame_start) begin
         frame_ready <= 1'b1;
+      end else if (state == S_FREE) begin
+        frame_ready <= 1'b0;
       end else if (state == S_WAIT && armed && decided && !free_request) begin
         frame_ready <= 1'b0;
       end
@@ -167,7 +167,14 @@ module timing_gen
       case (state)
 
         S_FREE: begin
-          if (count >= htotal_last) begin
+          // An input frame start with the scaler enabled ends free run at once,
+          // so that the output locks to the first input frame.
+          if (wr_frame_start && scaler_en) begin
+            state           <= S_VSYNC;
+            count           <= '0;
+            vcount          <= '0;
+            out_frame_start <= 1'b1;
+          end else if (count >= htotal_last) begin
             count <= '0;
             if (vcount >= vtotal_last) begin
               vcount          <= '0;
