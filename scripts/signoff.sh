@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh  --  full rebuild, sign-off and own checks, run by make signoff
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+# The sign-off configuration reads its layout from build/
+BUILD=${BUILD:-build}
+if [ "$BUILD" != build ]; then
+  echo "signoff/admiral.toml reads build/, so run make signoff with BUILD=build"
+  exit 1
+fi
+
+# ============================================================================
+# Rebuild
+# ============================================================================
+
+# A stage reruns where its inputs changed, so a clean checkout builds all
+if ! make BUILD="$BUILD" synth floorplan place cts global-route route gds handoff; then
+  echo "FAIL  rebuild"
+  exit 1
+fi
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+LOGS=$BUILD/signoff/steps
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+
+# step NAME COMMAND...: runs one check, logs it and counts the result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  $((SECONDS - start)) s  (log: $LOGS/$name.log)"
+    tail -5 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The committed pad-order document must equal the one of this layout
+pad_order() {
+  cp doc/pad_order.rst "$LOGS/pad_order_committed.rst"
+  make BUILD="$BUILD" pad-order || return 1
+  if ! cmp doc/pad_order.rst "$LOGS/pad_order_committed.rst"; then
+    echo "doc/pad_order.rst was out of date with the layout and is now rewritten: commit it"
+    return 1
+  fi
+}
+
+# Netlist simulations on the routed database, in a folder of their own
+SIMULATION="NETLIST_DB=$BUILD/final/admiral.odb SIM_DIR=$BUILD/sim_final"
+
+step signoff          signoff run signoff/admiral.toml -j 4
+grep -h '^SIGNOFF ' "$LOGS/signoff.log" | tail -1
+step check-floorplan  make BUILD="$BUILD" check-floorplan
+step scan-sim         make BUILD="$BUILD" $SIMULATION scan-sim
+step reset-sim        make BUILD="$BUILD" $SIMULATION reset-sim
+step bist-sim         make BUILD="$BUILD" $SIMULATION bist-sim
+step pad-order        pad_order
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
