@@ -715,8 +715,10 @@ reset clears the other bits.
 
 A set event and a write-1 clear in the same core cycle leave the bit set.
 
-The measured registers are cleared by rst_n and SOFT_RST_DP and read 0 until
-they are measured again. IN_ACTIVE is taken when the last pixel (column
+The measured registers are cleared by rst_n and SOFT_RST_DP. IN_ACTIVE and
+IN_LINES then read 0 and IN_PERIOD reads 65,535 until they are measured again.
+An unmeasured period passes the overwrite rule, so the first lines after a
+reset are guarded by the reader's own check alone. IN_ACTIVE is taken when the last pixel (column
 W - 1) of a line is written, so lines shorter than IN_WIDTH leave it
 unchanged. IN_PERIOD is taken at each line start, so during line 0 of a frame
 it holds the time from the previous frame's last line start, saturated at
@@ -811,8 +813,8 @@ resource, and for the cases outside normal operation.
      - Normal.
    * - SPI access during SOFT_RST_DP
      - Normal, except that COEF_DATA3 writes are discarded. IN_ACTIVE,
-       IN_PERIOD, IN_LINES and LOCKED read 0 until measured again after the
-       reset.
+       IN_LINES and LOCKED read 0 and IN_PERIOD 65,535 until measured again
+       after the reset.
    * - SPI access in the first frame after a reset
      - After rst_n, a frame that starts after the delay of specification
        section 3.3 is accepted. After a soft reset, the next frame is

@@ -62,7 +62,9 @@ module line_scheduler
     if (!rst_n) begin
       done_seen   <= 1'b0;
       meas_active <= '0;
-      meas_period <= '0;
+      // Unmeasured period: the overwrite rule passes and the reader's own
+      // check guards the first lines after a reset.
+      meas_period <= 16'hFFFF;
       meas_lines  <= '0;
       line_count  <= '0;
     end else begin
