@@ -72,8 +72,9 @@ module line_scheduler
       if (wr_line_done && !done_seen) begin
         meas_active <= elapsed_16;
       end
+      // A line start after the time-out has no period before it
       if (wr_line_start) begin
-        meas_period <= elapsed_16;
+        meas_period <= input_timeout ? 16'hFFFF : elapsed_16;
       end
       if (wr_frame_start) begin
         meas_lines <= line_count;
