@@ -58,6 +58,11 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 [routing]
 top_supply_layer = "TopMetal2"
 
+# The kit's extra rules take over an hour on a die of 3 mm, so they are left
+# out as at a release; every run prints so.
+[decks]
+extra_rules = false
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -162,3 +167,17 @@ reason = "spi_cs_n clears the frame logic asynchronously, a mode 0 master moves 
 scheme = "static"
 from   = ["test_mode*"]
 reason = "test_mode is a board strap that changes only while rst_n is low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The power-virus run over its steady output lines; the power comparison
+# passes the other workloads with -D workload=...
+[vars]
+workload = "+test=virus +duty_from_ns=100000 +duty_to_ns=340000 +duty_min=95"
+
+[power]
+workload = "$workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
