@@ -54,8 +54,14 @@ $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(1)
   -rd width=$(3) -rd height=$(3) > $(2:.gds=.log) 2>&1 || (tail -20 $(2:.gds=.log); false)
 endef
 
+# $(call active_fill,GDS_IN,GDS_OUT): Activ and GatPoly fill of our own
+define active_fill
+$(KLAYOUT) -zz -r flow/fill_active.py -rd input_file=$(1) -rd output_file=$(2) > $(2:.gds=.log) 2>&1 || (tail -20 $(2:.gds=.log); false)
+endef
+
 # $(call metal_fill,GDS_IN,GDS_OUT): the kit's Activ and poly fill did not
-# end within half an hour on a die of this size, so it fills metal only
+# end within half an hour on a die of this size, so it fills metal only,
+# after active_fill
 define metal_fill
 $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(1) \
   > $(2:.gds=_fill.log) 2>&1 || (tail -20 $(2:.gds=_fill.log); false)
