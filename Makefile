@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 BUILD    ?= build
 RTL      ?= rtl/admiral_pkg.sv $(filter-out rtl/admiral_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -20,6 +21,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 CTS_DIR       := $(BUILD)/cts
 ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
 FINAL_DIR     := $(BUILD)/final
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -29,14 +31,15 @@ POST_PLACE  := flow/scenes.tcl flow/queries.tcl
 # Timing reports of each sign-off mode at the slow and the fast corner
 SCENE_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow fast,$(1)/timing_$(mode)_$(corner).txt))
 
-.PHONY: synth floorplan place cts global-route route gds check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco gds check-floorplan test-check-floorplan FORCE
 
 synth: $(SYNTH_DIR)/admiral.v
 floorplan: $(FLOORPLAN_DIR)/scan.odb $(FLOORPLAN_DIR)/floorplan.png
 place: $(PLACE_DIR)/place.odb $(PLACE_DIR)/place.png $(PLACE_DIR)/timing_func.txt
 cts: $(CTS_DIR)/clock_tree.odb $(call SCENE_REPORTS,$(CTS_DIR))
 global-route: $(ROUTE_DIR)/global_route.odb $(call SCENE_REPORTS,$(ROUTE_DIR)/global)
-route: $(ROUTE_DIR)/route.odb $(call SCENE_REPORTS,$(ROUTE_DIR)) $(FINAL_DIR)/admiral.png
+route: $(ROUTE_DIR)/route.odb $(call SCENE_REPORTS,$(ROUTE_DIR))
+eco: $(ECO_DIR)/eco.odb $(call SCENE_REPORTS,$(ECO_DIR)) $(FINAL_DIR)/admiral.png
 gds: $(FINAL_DIR)/admiral.gds
 
 # ============================================================================
@@ -65,8 +68,11 @@ $(CTS_DIR)/inputs.sha256: FORCE
 $(ROUTE_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/global_route.tcl flow/detail_route.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
 
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call inputs_hash,flow/eco.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
+
 $(FINAL_DIR)/inputs.sha256: FORCE
-	$(call inputs_hash,flow/merge_gds.py tools/flow.mk)
+	$(call inputs_hash,flow/merge_gds.py flow/fill_active.py tools/flow.mk)
 
 # ============================================================================
 # Stages
@@ -102,22 +108,30 @@ $(CTS_DIR)/clock_tree.odb: $(PLACE_DIR)/place.odb $(CTS_DIR)/inputs.sha256
 $(ROUTE_DIR)/global_route.odb: $(CTS_DIR)/clock_tree.odb $(ROUTE_DIR)/inputs.sha256
 	$(call layout,flow/global_route.tcl,$(ROUTE_DIR),global_route.log,IN_DB=$<)
 
-# Detailed routing also writes the sign-off views into the final folder
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/global_route.odb
-	@mkdir -p $(FINAL_DIR)
-	$(call layout,flow/detail_route.tcl,$(ROUTE_DIR),route.log,IN_DB=$< FINAL_DIR=$(FINAL_DIR))
+	$(call layout,flow/detail_route.tcl,$(ROUTE_DIR),route.log,IN_DB=$<)
 
-$(FINAL_DIR)/admiral.odb $(FINAL_DIR)/admiral.def: $(ROUTE_DIR)/route.odb
+# Repair on extracted parasitics with incremental routes; the stage also
+# writes the sign-off views into the final folder
+$(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ECO_DIR)/inputs.sha256
+	@mkdir -p $(FINAL_DIR)
+	$(call layout,flow/eco.tcl,$(ECO_DIR),eco.log,IN_DB=$< FINAL_DIR=$(FINAL_DIR))
+
+$(FINAL_DIR)/admiral.odb $(FINAL_DIR)/admiral.def: $(ECO_DIR)/eco.odb
 	@test -f $@
 
-# GDS: the routed DEF with the kit's cell layouts, then seal ring and fill
+# GDS: the repaired DEF with the kit's cell layouts, then seal ring, Activ
+# and GatPoly fill, and metal fill
 $(FINAL_DIR)/merged.gds: $(FINAL_DIR)/admiral.def $(FINAL_DIR)/inputs.sha256
 	$(call merge_gds,$<,$@)
 
 $(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds
 	$(call seal_ring,$<,$@,$$(awk '$$2 == "die_size" {print $$3}' $(FLOORPLAN_DIR)/size.tcl))
 
-$(FINAL_DIR)/admiral.gds: $(FINAL_DIR)/sealed.gds
+$(FINAL_DIR)/active.gds: $(FINAL_DIR)/sealed.gds
+	$(call active_fill,$<,$@)
+
+$(FINAL_DIR)/admiral.gds: $(FINAL_DIR)/active.gds
 	$(call metal_fill,$<,$@)
 
 # Timing of one mode and corner: placement estimates after the tree, global
@@ -132,8 +146,18 @@ $(ROUTE_DIR)/global/timing_%.txt: $(ROUTE_DIR)/global_route.odb flow/report_scen
 $(ROUTE_DIR)/timing_%.txt: $(ROUTE_DIR)/route.odb flow/report_scene.tcl
 	$(call layout,flow/report_scene.tcl,$(ROUTE_DIR),report_$*.log,IN_DB=$< $(call scene_of,$*) PARASITICS=extraction)
 
+$(ECO_DIR)/timing_%.txt: $(ECO_DIR)/eco.odb flow/report_scene.tcl
+	$(call layout,flow/report_scene.tcl,$(ECO_DIR),report_$*.log,IN_DB=$< $(call scene_of,$*) PARASITICS=extraction)
+
 # MODE_CORNER of a report's name as the variables of its script
 scene_of = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
+
+# Hold at the SRAM inputs before repair
+$(PLACE_DIR)/sram_hold_func.txt: $(PLACE_DIR)/place.odb flow/report_sram_hold.tcl
+	$(call layout,flow/report_sram_hold.tcl,$(PLACE_DIR),sram_hold.log,IN_DB=$< MODE=func)
+
+.PHONY: sram-hold
+sram-hold: $(PLACE_DIR)/sram_hold_func.txt
 
 %.png: %.odb
 	$(call picture,$*.def,$@)
@@ -249,3 +273,149 @@ early: $(PLACE_DIR)/place.odb
 # Every landing's test steps
 check:
 	BUILD=$(BUILD) scripts/check.sh
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The routed database and GDS of this build; either may point elsewhere
+HANDOFF_DB  ?= $(FINAL_DIR)/admiral.odb
+HANDOFF_GDS ?= $(FINAL_DIR)/admiral.gds
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOG := $(HANDOFF_DIR)/logs
+
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/admiral_$(corner).spef)
+HANDOFF_LIB     := $(HANDOFF_SPEF:.spef=.lib)
+HANDOFF_SDC     := $(foreach mode,func shift bist,$(HANDOFF_DIR)/admiral_$(mode).sdc)
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/admiral.gds $(HANDOFF_DIR)/admiral.lef $(HANDOFF_DIR)/admiral.v \
+                   $(HANDOFF_DIR)/admiral_pg.v $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_LOG)/read_back.txt
+
+$(HANDOFF_LOG)/inputs.sha256: FORCE
+	$(call inputs_hash,$(wildcard flow/handoff*) flow/scenes.tcl tools/handoff.mk $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(HANDOFF_DIR)/admiral.gds: $(HANDOFF_GDS) $(HANDOFF_LOG)/inputs.sha256
+	cp $< $@
+
+# Abstract, netlists and the parasitics of every corner in one session
+$(HANDOFF_DIR)/admiral.lef: $(HANDOFF_DB) $(HANDOFF_LOG)/inputs.sha256
+	$(call layout,flow/handoff.tcl,$(HANDOFF_LOG),views.log,IN_DB=$< VIEW_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/admiral.v $(HANDOFF_DIR)/admiral_pg.v $(HANDOFF_SPEF): $(HANDOFF_DIR)/admiral.lef
+	@test -f $@
+
+# Each mode's constraints as the timer reads them
+$(HANDOFF_DIR)/admiral_%.sdc: $(HANDOFF_DB) $(HANDOFF_LOG)/inputs.sha256
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOG),sdc_$*.log,IN_DB=$< VIEW_DIR=$(HANDOFF_DIR) MODE=$*)
+
+# Timing models of the functional mode, one corner in each session
+$(HANDOFF_DIR)/admiral_%.lib: $(HANDOFF_DIR)/admiral_%.spef $(HANDOFF_DIR)/admiral_func.sdc
+	$(call layout,flow/handoff_model.tcl,$(HANDOFF_LOG),model_$*.log,IN_DB=$(HANDOFF_DB) VIEW_DIR=$(HANDOFF_DIR) \
+	  CORNER=$(firstword $(subst _, ,$*)) MODE_SDC=$(HANDOFF_DIR)/admiral_func.sdc)
+
+# Every view read back: the abstract against the GDS outline and the timing
+# models' pins, the netlist with each mode's constraints and each corner's
+# parasitics
+$(HANDOFF_LOG)/read_back.txt: $(HANDOFF_VIEWS)
+	$(call read_back_gds,$(HANDOFF_DIR)/admiral.gds,$(HANDOFF_DIR)/admiral.lef,$(HANDOFF_LOG)/read_gds.log)
+	$(call read_back,flow/handoff_check_abstract.tcl,$(HANDOFF_LOG),read_abstract.log,VIEW_DIR=$(HANDOFF_DIR))
+	$(call read_back,flow/handoff_check_netlist.tcl,$(HANDOFF_LOG),read_netlist.log,VIEW_DIR=$(HANDOFF_DIR))
+	grep -h -E '^(gds|abstract|liberty|netlist|sdc|spef) ' $(HANDOFF_LOG)/read_gds.log \
+	  $(HANDOFF_LOG)/read_abstract.log $(HANDOFF_LOG)/read_netlist.log > $@
+	cat $@
+
+# ============================================================================
+# Pad order
+# ============================================================================
+
+# The pad-order document from the settings and the routed layout's bond
+# pads; the script fails where the layout leaves the settings' order
+PAD_DEF      ?= $(FINAL_DIR)/admiral.def
+PAD_RTL      := rtl/admiral.sv rtl/pad_in.sv rtl/pad_out.sv rtl/pad_supply.sv
+PAD_ORDER    := $(HANDOFF_DIR)/pad_order.rst
+
+.PHONY: pad-order
+
+$(HANDOFF_LOG)/pad_order.sha256: FORCE
+	$(call inputs_hash,scripts/pad_order.py scripts/flowsettings.py flow/settings.tcl $(PAD_RTL))
+
+$(PAD_ORDER): $(PAD_DEF) $(HANDOFF_LOG)/pad_order.sha256
+	python3 scripts/pad_order.py --settings flow/settings.tcl --top rtl/admiral.sv --pad-in rtl/pad_in.sv \
+	  --pad-out rtl/pad_out.sv --pad-supply rtl/pad_supply.sv --def $(PAD_DEF) --command 'make pad-order' \
+	  --output $@
+
+pad-order: $(PAD_ORDER)
+	cmp -s $< doc/pad_order.rst || cp $< doc/pad_order.rst
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every result rebuilt to GDS and the hand-off views, then the sign-off
+# command and the project's own checks; the target fails if any fails
+.PHONY: signoff
+
+signoff:
+	BUILD=$(BUILD) scripts/signoff.sh
+
+# ============================================================================
+# Power comparison and IR hot spots
+# ============================================================================
+
+# The power virus, with the configuration's own workload, against the two
+# busiest legal modes, each in a sign-off run of its own, one at a time
+POWER_CONFIG      ?= signoff/admiral.toml
+POWER_DIR         ?= $(BUILD)/signoff/power
+VIRUS_WORKLOAD    ?=
+FULL1600_WORKLOAD ?= +test=full1600
+BUSY1440_WORKLOAD ?= +test=busy1440
+
+.PHONY: power-compare ir-hotspots test-ir-hotspots
+
+power-compare:
+	python3 scripts/power_compare.py --config $(POWER_CONFIG) --out $(POWER_DIR) -j 4 \
+	  --case 'virus=$(VIRUS_WORKLOAD)' --case 'full1600=$(FULL1600_WORKLOAD)' --case 'busy1440=$(BUSY1440_WORKLOAD)' \
+	  --output $(POWER_DIR)/power_compare.rst
+
+# Hot spots of one sign-off run's IR result, on the layout that it judged
+IR_RUN ?= $(BUILD)/signoff/admiral
+IR_DEF ?= $(FINAL_DIR)/admiral.def
+
+ir-hotspots:
+	python3 scripts/ir_hotspots.py --run $(IR_RUN) --def $(IR_DEF) --lef $(filter $(SRAM_LEF)/%,$(LEFS)) \
+	  --output $(IR_RUN)/ir_hotspots.rst
+
+# The script must fail on a drop over the limit and on a voltage file
+# without its Voltage column
+IR_CASE := tests/cases/ir_over_limit
+IR_BAD  := $(BUILD)/ir_missing_column
+
+test-ir-hotspots:
+	@mkdir -p $(IR_BAD)/ir $(IR_BAD)/power
+	python3 scripts/ir_hotspots.py --run $(IR_CASE) --def $(IR_CASE)/layout.def \
+	  --output $(BUILD)/ir_over_limit.rst > $(BUILD)/ir_over_limit.txt; test $$? -eq 1
+	grep '^FAIL VDD' $(BUILD)/ir_over_limit.txt
+	cut -d, -f1-5 $(IR_CASE)/ir/VDD.voltage.csv > $(IR_BAD)/ir/VDD.voltage.csv
+	cp $(IR_CASE)/ir/VDD.current.csv $(IR_BAD)/ir/
+	cp $(IR_CASE)/power/instances.tsv $(IR_BAD)/power/
+	python3 scripts/ir_hotspots.py --run $(IR_BAD) --def $(IR_CASE)/layout.def \
+	  2> $(IR_BAD)/result.txt; test $$? -eq 2
+	grep '^ERROR .*no column Voltage' $(IR_BAD)/result.txt
+
+# ============================================================================
+# Reference model
+# ============================================================================
+
+.PHONY: model vectors
+
+# The line-memory window over every supported input timing
+model:
+	python3 model/window.py
+
+# The bench cases, written again from the model
+vectors:
+	python3 model/vectors.py

@@ -35,7 +35,3 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage route
-
-# The sign-off views: the routed database and its DEF
-write_db  $::env(FINAL_DIR)/admiral.odb
-write_def $::env(FINAL_DIR)/admiral.def

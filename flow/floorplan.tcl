@@ -100,6 +100,31 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list [expr {(80.0 - $bondpad_size) / 2}] [expr {-$bondpad_size}]] {*}$pad_names
 remove_io_rows
 
+# Signal port pins on Metal5
+# The bond pads get their port pins on their top metal, above the top signal
+# layer. Each signal pin is drawn again as the same box on the bond pad's
+# Metal5 plate, which its vias join to the bump. Supply pins stay on top.
+set port_layer [[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 1]]
+set moved_pins 0
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] in {POWER GROUND}} continue
+  set boxes {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $pin
+  }
+  if {[llength $boxes] != 1} {
+    error "port [$port getName] has [llength $boxes] pin shapes, one on its bond pad expected"
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $port_layer {*}[lindex $boxes 0]
+  $pin setPlacementStatus FIRM
+  incr moved_pins
+}
+puts "signal port pins on [$port_layer getName]: $moved_pins"
+
 # ============================================================================
 # SRAMs
 # ============================================================================
