@@ -58,13 +58,29 @@
   },
   "bench": {
     "top": "admiral_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "tb/admiral_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=virus +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=dr01",
+      "+test=dr02",
+      "+test=dr04",
+      "+test=dr05",
+      "+test=dr06 +sram_fault_1p=3 +sram_fault_2p=4",
+      "+test=dr07",
+      "+test=dr08",
+      "+test=coef",
+      "+test=frames"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/admiral_model.py",
