@@ -44,8 +44,12 @@ global_route -start_incremental
 # 303 fF, against a limit of 300 fF, so the repair keeps 15 % of each
 # capacitance limit in hand.
 repair_design -cap_margin 15 -slew_margin 10
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.02
+
+# Sign-off scales this extraction's capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one, and read a BIST compare 0.15 ns short where
+# this session saw it met, so setup keeps 0.25 ns and hold 0.05 ns in hand.
+repair_timing -setup -setup_margin 0.25
+repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move in legalization
 set held {}
