@@ -136,7 +136,8 @@ The findings are listed below.
      - All taps are 10-bit signed whatever H_TAPS is. The estimate from
        partial products is about 32,000 cells at H_TAPS = 4.
      - Cell count at the first synthesis, recorded with the chosen H_TAPS.
-     - Open
+     - Closed: run 01 records 42,169 cells at
+       H_TAPS = 4 and 35,609 at 3.
    * - DR-10
      - The architecture read SRAM hold as setup. Address setup is negative and hold
        0.85 ns (data 0.98 ns), so a register at the pins fails hold by about
@@ -147,7 +148,8 @@ The findings are listed below.
        the delay cells are counted in the cell estimate and the channel area,
        and the class loop loses about 0.6 ns.
      - Placed and routed hold at the slow and fast corners in func and bist.
-     - Open
+     - Closed: run 05 meets hold at every
+       corner in func and bist (+0.054 ns).
    * - DR-11
      - The 25 east outputs at 30 mA into 10 pF switch together under the
        checkerboard and put about 0.4 A through one IOVSS pad on each edge,
@@ -156,7 +158,8 @@ The findings are listed below.
      - Two IOVDD and IOVSS pairs on the east, one among the south outputs and
        one on the west.
      - Pad-order document with the number of outputs on each IO pair.
-     - Open
+     - Closed: the pad-order document counts
+       0, 12, 9 and 8 outputs per pair.
    * - DR-12
      - In capture at 25 MHz the FIFO and SPI paths launch on the short
        clk_vin or clk_spi branch and capture on the full clk_core tree. Func
@@ -167,7 +170,9 @@ The findings are listed below.
        are timed together at 25 MHz.
      - Sign-off timing in shift mode, with a capture path from vin_fifo
        reported.
-     - Open
+     - Open: shift mode is timed and met
+       (run 05); the vin_fifo capture path
+       is not reported yet.
    * - DR-13
      - The die size left out the 70 um bond pads and the seal ring outside
        the 180 um pad cells, giving 2.8 mm where 3.0 mm to 3.1 mm is needed.
@@ -175,7 +180,8 @@ The findings are listed below.
      - Die derivation corrected to 3,090 um (section 4.1). The first
        synthesis fixes the final figure.
      - Floorplan script output and the utilization check.
-     - Open
+     - Closed: the floorplan check passes on
+       the 3,049 um die (make check, bbb8a61).
    * - DR-14
      - An input frame with fewer lines than IN_HEIGHT leaves the output
        waiting for lines that never come, and the output stops.
@@ -195,7 +201,8 @@ The findings are listed below.
      - Case busy1440 is added, the power maps of the virus and busy1440 are
        compared, and IR drop is judged on both (section 10).
      - The project's power comparison run.
-     - Open until routing
+     - Open: routed, but the power
+       comparison has not run.
    * - DR-16
      - rst_n during an SPI read frame leaves the rest of the frame to be
        decoded from a cleared state, so its turnaround and data edges can

@@ -453,7 +453,9 @@ Signal pads are 80 um wide, so a side of a 3,090 um die holds
 (3,090 - 2 x 140 - 2 x 180) / 80 = 30 pads. The 83 pads spread evenly would
 need a die of 21 x 80 + 640 = 2,320 um, so the core sets the die size. The
 first synthesis replaces the cell area, and the core and die follow from the
-same sum.
+same sum: the floorplan script takes the synthesized cell area with every
+flop at its scan size (0.717 mm2 at H_TAPS = 3) and the flow's own margins,
+and gives a core of 2,339 um and a die of 3,049 um (run 05 of the run records).
 
 4.2 Placement
 -------------
