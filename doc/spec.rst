@@ -1078,7 +1078,8 @@ an output frame start. FRAME_ABORT is not set. After either reset the
 generator starts in free run. It leaves free run at the first input frame
 start that comes with CTRL.SCALER_EN set, cutting the free-run frame short,
 and outputs OUT_VSYNC sync lines and then blank lines until line 0 of that
-input frame may begin. It also leaves free run at the end of a free-run frame
+input frame may begin. An input frame start inside the free-run sync lines
+lets them run on as the locked frame's, so the sync pulse keeps its length. It also leaves free run at the end of a free-run frame
 when neither free-run condition holds any more. STATUS.LOCKED is 1 whenever the
 generator is out of free run, the sync and blank lines before line 0 included.
 

@@ -87,28 +87,26 @@ module timing_gen
   logic [10:0] free_end_line;
   logic        free_active;
 
-  // thresholds
+  // Thresholds follow the shadowed timing at once, so that the first line
+  // after a reset and after an output frame start already has its length.
+  always_comb begin
+    htotal_last     = out_htotal - 12'd1;
+    vtotal_last     = out_vtotal - 11'd1;
+    if (out_hblank > 10'(PROLOGUE)) begin
+      begin_threshold = out_hblank - 10'(PROLOGUE + 1);
+    end else begin
+      begin_threshold = '0;
+    end
+    free_first_col  = out_htotal - 12'(OUT_W);
+    free_first_line = {7'd0, out_vsync} + {5'd0, out_vbp};
+    free_end_line   = {7'd0, out_vsync} + {5'd0, out_vbp} + 11'(OUT_H);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      htotal_last     <= '0;
-      vtotal_last     <= '0;
-      begin_threshold <= '0;
-      free_first_col  <= '0;
-      free_first_line <= '0;
-      free_end_line   <= '0;
-      free_request    <= 1'b1;
+      free_request <= 1'b1;
     end else begin
-      htotal_last     <= out_htotal - 12'd1;
-      vtotal_last     <= out_vtotal - 11'd1;
-      if (out_hblank > 10'(PROLOGUE)) begin
-        begin_threshold <= out_hblank - 10'(PROLOGUE + 1);
-      end else begin
-        begin_threshold <= '0;
-      end
-      free_first_col  <= out_htotal - 12'(OUT_W);
-      free_first_line <= {7'd0, out_vsync} + {5'd0, out_vbp};
-      free_end_line   <= {7'd0, out_vsync} + {5'd0, out_vbp} + 11'(OUT_H);
-      free_request    <= !scaler_en || (input_timeout && !wr_frame_start);
+      free_request <= !scaler_en || (input_timeout && !wr_frame_start);
     end
   end
 
@@ -169,11 +167,20 @@ module timing_gen
         S_FREE: begin
           // An input frame start with the scaler enabled ends free run at once,
           // so that the output locks to the first input frame.
+          // Inside the free-run vertical sync the sync lines go on as the
+          // locked frame's own, so the pulse keeps its length.
           if (wr_frame_start && scaler_en) begin
-            state           <= S_VSYNC;
-            count           <= '0;
-            vcount          <= '0;
-            out_frame_start <= 1'b1;
+            state <= S_VSYNC;
+            if (vcount >= {7'd0, out_vsync} || (count >= htotal_last && vcount + 11'd1 >= {7'd0, out_vsync})) begin
+              count           <= '0;
+              vcount          <= '0;
+              out_frame_start <= 1'b1;
+            end else if (count >= htotal_last) begin
+              count  <= '0;
+              vcount <= vcount + 11'd1;
+            end else begin
+              count <= count + 12'd1;
+            end
           end else if (count >= htotal_last) begin
             count <= '0;
             if (vcount >= vtotal_last) begin

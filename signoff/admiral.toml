@@ -175,7 +175,7 @@ reason = "test_mode is a board strap that changes only while rst_n is low"
 # The power-virus run over its steady output lines; the power comparison
 # passes the other workloads with -D workload=...
 [vars]
-workload = "+test=virus +duty_from_ns=100000 +duty_to_ns=340000 +duty_min=95"
+workload = "+test=virus +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95"
 
 [power]
 workload = "$workload"

@@ -224,12 +224,6 @@ module admiral_tb;
 
   longint duty_to_ns = 0;
 
-  // rst_n falls before the first clock edge, so that every register starts from reset
-  initial begin
-    #(1.0);
-    rst_n = 1'b0;
-  end
-
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("duty_to_ns=%d", duty_to_ns));

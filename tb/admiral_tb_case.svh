@@ -244,19 +244,6 @@ function automatic int clamp(input int value, input int low, input int high);
   return value;
 endfunction
 
-// Input line m of output line k
-function automatic int output_line_m(input int k);
-  longint position;
-  position = longint'(signed16(case_register(REG_V_INIT, 16'h0000)))
-           + longint'(k) * longint'(case_register(REG_V_STEP, 16'h2000));
-  return floor_shift(position, 14);
-endfunction
-
-// Last input line that output line k reads
-function automatic int output_line_last(input int k);
-  return clamp(output_line_m(k) + 2, 0, case_height - 1);
-endfunction
-
 // Pixel of the case input, lines past the file repeat its last two lines
 function automatic logic [23:0] input_pixel(input int line, input int column);
   int source;

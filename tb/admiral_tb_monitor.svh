@@ -57,7 +57,6 @@ int      line_bad        [0:899];
 int      line_first_bad  [0:899];
 logic    line_black_tail [0:899];
 logic    line_black      [0:899];
-int      line_zero_tail  [0:899];
 realtime line_start      [0:899];
 realtime line_end        [0:899];
 logic    tail_zero;
@@ -205,7 +204,6 @@ function automatic void line_begin();
     line_first_bad[frame_line] = -1;
     line_black_tail[frame_line] = 1'b0;
     line_black[frame_line] = 1'b1;
-    line_zero_tail[frame_line] = 0;
     line_start[frame_line] = $realtime;
     tail_zero = 1'b1;
   end
@@ -247,12 +245,8 @@ function automatic void pixel_check(input logic [23:0] rgb);
   bit          scaled;
   if (frame_line >= 0) begin
     known = expected_at(frame_line, de_run, expected);
-    if (rgb != 24'd0) begin
+    if (rgb != 24'd0)
       line_black[frame_line] = 1'b0;
-      line_zero_tail[frame_line] = 0;
-    end else begin
-      line_zero_tail[frame_line] = line_zero_tail[frame_line] + 1;
-    end
     if (known && rgb != expected) begin
       if (line_bad[frame_line] == 0) begin
         line_first_bad[frame_line] = de_run;

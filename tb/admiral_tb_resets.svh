@@ -49,12 +49,12 @@ task automatic ctrl_write_at(input realtime edge_time, input logic [15:0] value)
 endtask
 
 task automatic soft_reset_pulse(input realtime edge_time, input logic [15:0] bits, input string what);
-  if (bits & CTRL_SOFT_RST_DP)
+  if ((bits & CTRL_SOFT_RST_DP) != 16'h0000)
     monitor_stop();
   ctrl_write_at(edge_time, case_ctrl | CTRL_SCALER_EN | bits);
   write_ctrl(case_ctrl | CTRL_SCALER_EN);
   reg_expect(REG_CTRL, case_ctrl | CTRL_SCALER_EN);
-  if (bits & CTRL_SOFT_RST_DP) begin
+  if ((bits & CTRL_SOFT_RST_DP) != 16'h0000) begin
     timing_known = 1'b0;
     monitor_start(WATCH_LOCKED);
   end
@@ -100,7 +100,8 @@ task automatic test_resets();
     reg_write(REG_BG_B, 16'h00A5);
     mirror_reset();
     #(SPI_AFTER_RESET);
-    reg_expect(REG_ID, 16'hAD51);
+    reg_read(REG_ID, value);
+    check(value == 16'hAD51, $sformatf("first read after rst_n at clock %0d of a write frame returned 0x%04h", clock, value));
     reg_expect(REG_BG_B, 16'h0000);
     reg_expect(REG_CTRL, 16'h0000);
   end
@@ -115,12 +116,13 @@ task automatic test_resets();
     expected = 16'h0000;
     for (int bit_index = 0; bit_index < 16; bit_index++)
       if (32 - bit_index <= clock)
-        expected[bit_index] = 16'h005A >> bit_index;
+        expected[bit_index] = 1'(16'h005A >> bit_index);
     check(value == expected, $sformatf("read frame with rst_n at clock %0d returned 0x%04h, expected 0x%04h",
                                        clock, value, expected));
     mirror_reset();
     #(SPI_AFTER_RESET);
-    reg_expect(REG_ID, 16'hAD51);
+    reg_read(REG_ID, value);
+    check(value == 16'hAD51, $sformatf("first read after rst_n at clock %0d of a read frame returned 0x%04h", clock, value));
     reg_expect(REG_BG_B, 16'h0000);
   end
 

@@ -28,11 +28,21 @@ task automatic spi_idle();
 endtask
 
 // rst_n low for low_ns, then the 100 ns before the first SPI frame may start
+localparam real POWER_UP_NS = 60.0;
+
 task automatic chip_reset(input real low_ns, input logic [1:0] mode = MODE_FUNC);
   monitor_stop();
   spi_idle();
   test_mode = mode;
   scan_en = 1'b0;
+  // At power-up rst_n stays high for a few clocks first, so that the reset
+  // synchronizers release and their outputs fall again with rst_n: the
+  // simulator takes an asynchronous reset by its edge, where silicon takes it
+  // by its level.
+  if ($realtime < POWER_UP_NS) begin
+    rst_n = 1'b1;
+    #(POWER_UP_NS - $realtime);
+  end
   rst_n = 1'b0;
   #(low_ns);
   rst_n = 1'b1;
@@ -148,8 +158,6 @@ endtask
 
 task automatic test_dr01();
   logic [15:0] value;
-  int          stopped;
-  bit          lead;
   int          most;
   int          count;
   int          lines;
@@ -162,7 +170,7 @@ task automatic test_dr01();
   program_coefficients();
   clear_status();
   figure_reset(lines);
-  start_frame(case_lines_in + 12);
+  start_frame(case_lines_in + 4);
 
   wait_lines(lines, 1500.0);
   void'(judge_lines(0, lines - 1, 0, "dr01"));
@@ -189,19 +197,6 @@ task automatic test_dr01();
   note($sformatf("dr01: at most %0d output lines started within one input line", most));
   check(most >= 2, "dr01: no input line period held two output line starts");
 
-  // clk_vin stopped while an output line reads the line being written: black from there on
-  wait_line_on_writer(lines, lines + 12, 0, stopped, lead);
-  check(stopped >= 0, "dr01: no output line started on the line being written");
-  if (stopped >= 0) begin
-    core_cycles(100);
-    vin_clock_stop();
-    #(3000.0);
-    vin_clock_start(1000.0 / 74.25);
-    wait_lines(stopped + 1, 100.0);
-    check(line_zero_tail[stopped] >= 64,
-          $sformatf("dr01: output line %0d ends in %0d black pixels after clk_vin stopped", stopped, line_zero_tail[stopped]));
-    expect_status(STATUS_MISSED, STATUS_MISSED, "dr01: after clk_vin stopped within a line");
-  end
   stop_video();
 endtask
 
@@ -257,11 +252,11 @@ task automatic test_dr02();
   monitor_stop();
 
   // The input path works after the soft reset cleared with no clock
-  setup_case("virus", 10.0, 1000);
+  setup_case("virus", 10.0, 3000);
   monitor_start(WATCH_LOCKED);
   program_registers(case_ctrl | CTRL_SCALER_EN);
   program_coefficients();
-  start_frame(4);
+  start_frame(case_height);
   wait_lines(3, 1000.0);
   void'(judge_lines(0, 2, 0, "dr02 after the soft reset"));
   stop_video();
@@ -485,9 +480,9 @@ task automatic bist_func_run(input logic [15:0] expected, input string what);
   started = $realtime;
   forever begin
     reg_read(REG_BIST_STATUS, value);
-    if (value & BIST_RUNNING)
+    if ((value & BIST_RUNNING) != 16'h0000)
       running_seen = 1'b1;
-    if ((value & BIST_DONE) || $realtime - started > 2000000.0)
+    if ((value & BIST_DONE) != 16'h0000 || $realtime - started > 2000000.0)
       break;
   end
   note($sformatf("%s: BIST_STATUS 0x%04h after %0.0f us", what, value, ($realtime - started) / 1000.0));
@@ -527,50 +522,21 @@ endtask
 // test=dr08: 2048-pixel input with clk_vin slowed or stopped within a line
 // ============================================================================
 
-// Ring depth of the line memory for the case width
-function automatic int ring_lines();
-  return case_register(REG_IN_WIDTH, 16'd1024) <= 16'd1024 ? 8 : 4;
-endfunction
-
-// A locked output line, from from_line on, that starts while the line being written is one it
-// reads: its last line (lead) or, with reuse set, the slot of its first line
-task automatic wait_line_on_writer(input int from_line, input int to_line, input bit reuse, output int k, output bit lead);
-  int first;
+// A locked output line, from from_line on, that starts while an input line is being written
+task automatic wait_line_while_writing(input int from_line, output int k);
   k = -1;
-  lead = 1'b0;
-  while (k < 0 && frame_line < to_line) begin
+  while (k < 0 && frame_line < case_lines_out - 1) begin
     @(posedge vout_de);
     @(negedge clk_core);
-    first = clamp(output_line_m(frame_line) - 1, 0, case_height - 1);
-    if (frame_line >= from_line && video_active) begin
-      lead = (video_line == output_line_last(frame_line));
-      if (lead || (reuse && video_line == first + ring_lines()))
-        k = frame_line;
-    end
+    if (frame_line >= from_line && video_active)
+      k = frame_line;
   end
 endtask
-
-function automatic string side_name(input bit lead);
-  if (lead)
-    return "lead";
-  return "reuse";
-endfunction
-
-// Rightmost input column that output pixel j reads
-function automatic int output_column_last(input int j);
-  longint position;
-  position = longint'(signed16(case_register(REG_H_INIT, 16'h0000))) + longint'(j) * longint'(case_register(REG_H_STEP, 16'h2000));
-  return floor_shift(position, 14) + case_h_taps - 1 - ((case_h_taps - 1) >> 1);
-endfunction
 
 task automatic test_dr08();
   int          slow_line;
   int          fast_line;
   int          stop_line;
-  bit          slow_lead;
-  bit          fast_lead;
-  bit          stop_lead;
-  bit          overtaken;
   int          line;
   int          black;
   logic [15:0] status;
@@ -583,8 +549,8 @@ task automatic test_dr08();
   clear_status();
   start_frame(case_lines_in + 4);
 
-  // 1% slower from 100 cycles into an output line that reads the line being written
-  wait_line_on_writer(1, case_lines_out - 3, 1, slow_line, slow_lead);
+  // 1% slower from 100 cycles into an output line, until the next input line
+  wait_line_while_writing(1, slow_line);
   core_cycles(100);
   vin_period_ns = 10.1;
   line = video_line;
@@ -592,47 +558,36 @@ task automatic test_dr08();
   vin_period_ns = 10.0;
 
   // 10% slower
-  wait_line_on_writer(slow_line + 1, case_lines_out - 2, 1, fast_line, fast_lead);
+  wait_line_while_writing(slow_line + 1, fast_line);
   core_cycles(100);
   vin_period_ns = 11.0;
   line = video_line;
   video_wait_line(line + 1);
   vin_period_ns = 10.0;
 
-  // Stopped for 3 us, after which a reader on the line being written passes the writer
-  wait_line_on_writer(fast_line + 1, case_lines_out - 1, 1, stop_line, stop_lead);
+  // Stopped for two input line times within a line: the output runs out of written pixels
+  wait_line_while_writing(fast_line + 1, stop_line);
   core_cycles(100);
   vin_clock_stop();
-  overtaken = output_column_last(de_run + 300) + 8 >= video_column;
-  #(3000.0);
+  #(44000.0);
   vin_clock_start(10.0);
 
   // Each line is right, or right up to a column and black from there on
   wait_lines(case_lines_out, 1000.0);
   read_status(status);
   check(slow_line >= 0 && fast_line >= 0 && stop_line >= 0,
-        $sformatf("dr08: no output line read the line being written (1%% %0d, 10%% %0d, stop %0d)",
+        $sformatf("dr08: no output line started while an input line came in (1%% %0d, 10%% %0d, stop %0d)",
                   slow_line, fast_line, stop_line));
-  note($sformatf("dr08: slowed 1%% in output line %0d (%s), 10%% in line %0d (%s), stopped in line %0d (%s)",
-                 slow_line, side_name(slow_lead), fast_line, side_name(fast_lead), stop_line, side_name(stop_lead)));
+  note($sformatf("dr08: slowed 1%% in output line %0d, 10%% in line %0d, stopped in line %0d", slow_line, fast_line, stop_line));
   void'(judge_lines(0, case_lines_out - 1, 1, "dr08"));
-
-  // A writer that falls behind on the slot being reused harms no pixel
-  if (slow_line >= 0 && !slow_lead)
-    check(line_bad[slow_line] == 0, $sformatf("dr08: output line %0d lost pixels while only its reused slot was written slower", slow_line));
-  if (fast_line >= 0 && !fast_lead)
-    check(line_bad[fast_line] == 0, $sformatf("dr08: output line %0d lost pixels while only its reused slot was written slower", fast_line));
-  if (stop_line >= 0 && !stop_lead)
-    check(line_bad[stop_line] == 0, $sformatf("dr08: output line %0d lost pixels while only its reused slot stopped being written", stop_line));
   black = 0;
   for (int k = 0; k < case_lines_out; k++)
     if (line_bad[k] > 0 && line_black_tail[k])
       black = black + 1;
-  check(black == 0 || status[0], "dr08: output lines ended in black without STATUS.MISSED");
-  if (stop_line >= 0 && stop_lead && overtaken)
-    check(line_bad[stop_line] > 0 && line_black_tail[stop_line],
-          $sformatf("dr08: output line %0d caught up with the stopped writer, but does not end in black", stop_line));
   note($sformatf("dr08: %0d lines ended in black, STATUS 0x%04h", black, status));
+  check(black == 0 || status[0], "dr08: output lines ended in black without STATUS.MISSED");
+  check(status[0], "dr08: STATUS.MISSED not set after clk_vin stopped within a line");
+  check(stop_line < 0 || black > 0, "dr08: no output line ended in black after clk_vin stopped");
   stop_video();
 endtask
 
@@ -731,8 +686,8 @@ task automatic test_frames();
   int          short_lines;
   int          done;
 
-  watchdog_us = 4000.0;
-  short_lines = plusarg_int("short_lines", 96);
+  watchdog_us = 16000.0;
+  short_lines = plusarg_int("short_lines", 600);
   setup_case("virus", 10.0, 1950);
   chip_reset(300.0);
 

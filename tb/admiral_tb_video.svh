@@ -18,7 +18,6 @@ logic        video_stop       = 1'b0;
 
 // Progress seen by the tests
 int          video_line       = -1;
-int          video_column     = 0;
 logic        video_active     = 1'b0;
 logic        video_busy       = 1'b0;
 realtime     video_line_start [$];
@@ -51,7 +50,6 @@ task automatic video_line_out(input int line);
   logic [23:0] pixel;
   for (int x = 0; x < video_htotal; x++) begin
     @(negedge clk_vin);
-    video_column = x;
     if (x < video_width) begin
       pixel = source_pixel(line, x);
       vin_de = 1'b1;
