@@ -41,7 +41,8 @@ The findings are listed below.
        reuse condition. The window becomes 20.02 us (section 7.2).
      - Bench case dr01 at 1280x720 at 60 Hz with no missed window. Model run
        over all timings of section 7.3.
-     - Open
+     - Open: dr01 misses output line 5 of
+       the first locked frame.
    * - DR-02
      - At power-up without a DVI source, registers that load only at an input
        frame start never load. Panel timing cannot be programmed, a clk_vin
@@ -54,7 +55,8 @@ The findings are listed below.
        Specification, section 3.2).
      - Bench run that programs and free-runs with clk_vin stopped, then sets
        and clears SOFT_RST_VIN.
-     - Open
+     - Open: dr02 fails on panel timing
+       loaded in free run.
    * - DR-03
      - Under frame lock at the largest upscale, port A is under 11% busy and
        port B about 20%. Back-to-back input lines overrun the ring. A
@@ -65,7 +67,9 @@ The findings are listed below.
        STRESS bit enables all SRAM ports in each cycle. The run prints each
        port's duty and fails below 95% or on a missed window (section 10).
      - ``test=virus``. Power comparison of the virus with full1600.
-     - Open
+     - Open: test=virus passes (duty 99.9%
+       or more); the power comparison has
+       not run.
    * - DR-04
      - The last SPI bit is sampled at t = 0 and spi_cs_n may rise 25 ns later
        and clear the shift logic, while the core takes the word 20 to 40 ns
@@ -80,7 +84,8 @@ The findings are listed below.
      - Bench run dr04: spi_cs_n high 25 ns after the last edge, back-to-back
        writes, rst_n within a transfer, a read in the first frame after each
        reset.
-     - Open
+     - Open: dr04 passes; the first frame
+       after some resets fails in resets.
    * - DR-05
      - A missed window outputs 1,600 black pixels in 1,600 cycles, so
        pixels_per_cycle reads 1.0 with all lines black.
@@ -89,7 +94,8 @@ The findings are listed below.
        missed window.
      - ``test=virus`` figure. A run whose overloaded input drives the figure
        below 1.0.
-     - Open
+     - Closed: test=virus reads 1.0 and dr05
+       0.25 with MISSED set.
    * - DR-06
      - In shift, a 1 passing a soft-reset flop clears a domain mid-shift, and
        spi_cs_n idle high clears the SPI registers. BIST_EN decoded from the
@@ -101,7 +107,8 @@ The findings are listed below.
        cycles on either side of its change (section 11).
      - Scan shift simulation through all chains with 1s held at the
        soft-reset flops. SRAM model assertion on the BIST_EN rule.
-     - Open
+     - Closed: dr06 and the scan shift
+       simulation pass.
    * - DR-07
      - A core soft reset clears the FIFO read pointer while the write pointer
        stays at binary 21, so the reader sees 21 entries in a 16-entry FIFO
@@ -115,7 +122,7 @@ The findings are listed below.
        (section 3.2).
      - Bench run with each soft reset alone in each cycle of a transfer
        between clocks, checked against the model.
-     - Open
+     - Closed: dr07 passes.
    * - DR-08
      - A 2,048-pixel input at 100 MHz in the four-line ring: if clk_vin slows
        by 1% after the line starts, the reader passes the writer at column
@@ -127,7 +134,7 @@ The findings are listed below.
        that port A addresses (section 9).
      - Bench run with clk_vin slowed by 1% and 10% and stopped within a
        line. SRAM model assertion on the same-word rule.
-     - Open
+     - Closed: dr08 passes.
    * - DR-09
      - With 16-bit taps, 48 products of 8 by 16 bits without a full-adder
        cell take about 19,000 cells in the vertical filter alone, putting the
@@ -190,7 +197,7 @@ The findings are listed below.
        output frame, sets the sticky FRAME_ABORT bit and restarts at line 0
        (section 9).
      - Bench run ``frames``.
-     - Open
+     - Closed: frames passes.
    * - DR-15
      - The virus at 320x180 keeps all SRAM ports busy, but its input path
        works 4% of each line and its filter data changes in one cycle of
@@ -212,7 +219,7 @@ The findings are listed below.
        begins after spi_cs_n has been high (Interface Specification,
        section 2.2).
      - Bench run dr04.
-     - Open
+     - Closed: dr04 passes.
    * - DR-17
      - A 50 ms time-out counted from the input frame start is shorter than
        supported frame periods (2048x1200 at 20 MHz takes about 136 ms), so
@@ -220,7 +227,8 @@ The findings are listed below.
      - Blocks a requirement
      - The time-out counts from the last input line start (section 9).
      - Bench run ``frames``.
-     - Open
+     - Open: the 50 ms run is longer than
+       the bench's time budget.
    * - DR-18
      - A coefficient word already queued when SOFT_RST_DP is set is cleared
        with the data path and lost without COEF_DROP.
@@ -229,4 +237,4 @@ The findings are listed below.
        write completes during the soft reset (Interface Specification,
        section 3.3).
      - Bench run ``coef``.
-     - Open
+     - Closed: coef passes.
