@@ -10,8 +10,9 @@ Admiral-SCL Design Review
 The architecture was reviewed against the requirements before design work
 began. Each finding below was shown with a concrete failing case, worked
 through the architecture step by step or recomputed from the PDK's files, and the architecture
-was then fixed. Findings DR-01 to DR-13 come from the review of the architecture, and
-DR-14 to DR-18 from the same review of later changes to it.
+was then fixed. Findings DR-01 to DR-13 come from the review of the architecture,
+DR-14 to DR-18 from the same review of later changes to it, and DR-19 from a
+failing bench run.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -41,8 +42,8 @@ The findings are listed below.
        reuse condition. The window becomes 20.02 us (section 7.2).
      - Bench case dr01 at 1280x720 at 60 Hz with no missed window. Model run
        over all timings of section 7.3.
-     - Open: dr01 misses output line 5 of
-       the first locked frame.
+     - Closed: dr01 passes with no missed
+       window after the lock frame (DR-19).
    * - DR-02
      - At power-up without a DVI source, registers that load only at an input
        frame start never load. Panel timing cannot be programmed, a clk_vin
@@ -55,8 +56,8 @@ The findings are listed below.
        Specification, section 3.2).
      - Bench run that programs and free-runs with clk_vin stopped, then sets
        and clears SOFT_RST_VIN.
-     - Open: dr02 fails on panel timing
-       loaded in free run.
+     - Closed: dr02 passes. The panel timing
+       now loads during each reset.
    * - DR-03
      - Under frame lock at the largest upscale, port A is under 11% busy and
        port B about 20%. Back-to-back input lines overrun the ring. A
@@ -84,8 +85,7 @@ The findings are listed below.
      - Bench run dr04: spi_cs_n high 25 ns after the last edge, back-to-back
        writes, rst_n within a transfer, a read in the first frame after each
        reset.
-     - Open: dr04 passes; the first frame
-       after some resets fails in resets.
+     - Closed: dr04 and resets pass.
    * - DR-05
      - A missed window outputs 1,600 black pixels in 1,600 cycles, so
        pixels_per_cycle reads 1.0 with all lines black.
@@ -238,3 +238,16 @@ The findings are listed below.
        section 3.3).
      - Bench run ``coef``.
      - Closed: coef passes.
+   * - DR-19
+     - From free run the output locks at an input frame start and runs its
+       sync lines after it. At 1280x720 at 60 Hz the three sync lines take
+       5,280 cycles, so line 0 starts 2,946 cycles after it could. The frame
+       never catches up, and output line 5 misses its window at every lock.
+     - Blocks a requirement
+     - If line 0 of the lock frame could already begin when the sync lines
+       end, that frame is not output, and line 0 waits for the next input
+       frame start (section 9).
+     - Bench run dr01: a lock frame with no active line and STATUS.MISSED
+       clear, then a frame with no missed window.
+     - Closed: dr01 passes, and fails with
+       the lock frame output.

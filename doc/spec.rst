@@ -1075,10 +1075,14 @@ the BG color. OUT_VFP is not used in free run.
 Locked output turns to free run at the end of the active line in progress, or
 at once in blanking, and the new free-run frame starts at its first line with
 an output frame start. FRAME_ABORT is not set. After either reset the
-generator starts in free run. It leaves free run at the first input frame
+generator starts in free run with an output frame start: the panel timing
+registers load while the reset is applied. It leaves free run at the first input frame
 start that comes with CTRL.SCALER_EN set, cutting the free-run frame short,
 and outputs OUT_VSYNC sync lines and then blank lines until line 0 of that
-input frame may begin. An input frame start inside the free-run sync lines
+input frame may begin. If line 0 could already begin when the sync lines end,
+every line of that frame would start late, and with four lines in the ring
+some would miss their windows. That input frame is then not output, and line 0
+waits for the next input frame start. An input frame start inside the free-run sync lines
 lets them run on as the locked frame's, so the sync pulse keeps its length. It also leaves free run at the end of a free-run frame
 when neither free-run condition holds any more. STATUS.LOCKED is 1 whenever the
 generator is out of free run, the sync and blank lines before line 0 included.

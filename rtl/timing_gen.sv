@@ -73,6 +73,8 @@ module timing_gen
   logic        line_black;
   logic        abort_pending;
   logic        frame_ready;
+  logic        lock_frame;
+  logic        sync_last;
   logic [4:0]  arm_count;
   logic        armed;
   logic        free_request;
@@ -115,6 +117,22 @@ module timing_gen
   assign decided  = (count >= {2'b00, begin_threshold}) && (sched_go || sched_miss);
   assign in_frame = (state == S_HBLANK) || (state == S_PROLOGUE) || (state == S_ACTIVE);
 
+  assign sync_last = (state == S_VSYNC) && (count >= htotal_last) && (vcount + 11'd1 >= {7'd0, out_vsync});
+
+  // Lock frame: the input frame whose start ended free run. If its line 0
+  // could already begin when the sync lines end, the whole frame would run
+  // late and miss windows in the four-line ring, so line 0 waits for the next
+  // input frame start instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_frame <= 1'b0;
+    end else if (state == S_FREE) begin
+      lock_frame <= wr_frame_start && scaler_en;
+    end else if (state != S_VSYNC) begin
+      lock_frame <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_ready <= 1'b0;
@@ -125,6 +143,8 @@ module timing_gen
       end else if (state == S_FREE) begin
         frame_ready <= 1'b0;
       end else if (state == S_WAIT && armed && decided && !free_request) begin
+        frame_ready <= 1'b0;
+      end else if (sync_last && lock_frame && (sched_go || sched_miss)) begin
         frame_ready <= 1'b0;
       end
       if (wr_frame_start) begin
@@ -139,6 +159,8 @@ module timing_gen
   // Line and frame sequence
   // ==========================================================================
 
+  // out_frame_start is held high in reset, so the panel timing loads then and
+  // the first free-run frame runs with it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= S_FREE;
@@ -148,7 +170,7 @@ module timing_gen
       prologue_count    <= '0;
       line_black        <= 1'b0;
       abort_pending     <= 1'b0;
-      out_frame_start   <= 1'b0;
+      out_frame_start   <= 1'b1;
       frame_abort_pulse <= 1'b0;
       line_begin        <= 1'b0;
       line_go           <= 1'b0;

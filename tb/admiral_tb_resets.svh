@@ -11,7 +11,7 @@ task automatic check_next_frame(input int lines, input string what);
   logic [15:0] status;
   stop_video();
   expect_from_case();
-  start_frame(case_height);
+  start_frame_after_sync(case_height);
   video_wait_line(1);
   clear_status();
   wait_lines(lines, 500.0);
@@ -98,6 +98,7 @@ task automatic test_resets();
       reset_at_clock(clock);
     join_none
     reg_write(REG_BG_B, 16'h00A5);
+    wait (rst_n);
     mirror_reset();
     #(SPI_AFTER_RESET);
     reg_read(REG_ID, value);
@@ -119,6 +120,7 @@ task automatic test_resets();
         expected[bit_index] = 1'(16'h005A >> bit_index);
     check(value == expected, $sformatf("read frame with rst_n at clock %0d returned 0x%04h, expected 0x%04h",
                                        clock, value, expected));
+    wait (rst_n);
     mirror_reset();
     #(SPI_AFTER_RESET);
     reg_read(REG_ID, value);

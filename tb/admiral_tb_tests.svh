@@ -36,12 +36,15 @@ task automatic chip_reset(input real low_ns, input logic [1:0] mode = MODE_FUNC)
   test_mode = mode;
   scan_en = 1'b0;
   // At power-up rst_n stays high for a few clocks first, so that the reset
-  // synchronizers release and their outputs fall again with rst_n: the
+  // synchronizers release and their outputs fall again with rst_n, and
+  // spi_cs_n starts low, so that the SPI frame clear falls when it rises: the
   // simulator takes an asynchronous reset by its edge, where silicon takes it
   // by its level.
   if ($realtime < POWER_UP_NS) begin
     rst_n = 1'b1;
+    spi_cs_n = 1'b0;
     #(POWER_UP_NS - $realtime);
+    spi_cs_n = 1'b1;
   end
   rst_n = 1'b0;
   #(low_ns);
@@ -68,6 +71,19 @@ task automatic start_frame(input int lines);
     video_frame(lines);
   join_none
   #(1.0);
+endtask
+
+// A source that runs on sends its frames back to back. The chip starts its
+// sync lines at the frame start that locks it or that ends its output frame,
+// so a one-line frame goes first and the frame under test follows the sync.
+task automatic start_frame_after_sync(input int lines);
+  start_frame(1);
+  video_wait_line(0);
+  if (!vout_vs)
+    wait (vout_vs);
+  wait (!vout_vs);
+  wait (!video_busy);
+  start_frame(lines);
 endtask
 
 task automatic stop_video();
@@ -161,6 +177,7 @@ task automatic test_dr01();
   int          most;
   int          count;
   int          lines;
+  int          active_lines;
 
   watchdog_us = 2000.0;
   setup_case("dr01", 1000.0 / 74.25, 1650);
@@ -169,6 +186,24 @@ task automatic test_dr01();
   program_registers(case_ctrl | CTRL_SCALER_EN);
   program_coefficients();
   clear_status();
+
+  // Lock frame: its line 0 could begin before the sync lines end, so the
+  // frame is not output and STATUS.MISSED stays clear
+  start_frame(4);
+  video_wait_line(0);
+  if (!vout_vs)
+    wait (vout_vs);
+  wait (!vout_vs);
+  active_lines = 0;
+  while (video_busy) begin
+    @(posedge vout_de or negedge video_busy);
+    if (vout_de)
+      active_lines = active_lines + 1;
+  end
+  check(active_lines == 0, $sformatf("dr01: %0d active lines output from the lock frame", active_lines));
+  expect_status(STATUS_LOCKED, STATUS_MISSED | STATUS_FRAME_ABORT | STATUS_LOCKED, "dr01: lock frame");
+
+  // The next frame starts after the sync lines
   figure_reset(lines);
   start_frame(case_lines_in + 4);
 
@@ -256,7 +291,7 @@ task automatic test_dr02();
   monitor_start(WATCH_LOCKED);
   program_registers(case_ctrl | CTRL_SCALER_EN);
   program_coefficients();
-  start_frame(case_height);
+  start_frame_after_sync(case_height);
   wait_lines(3, 1000.0);
   void'(judge_lines(0, 2, 0, "dr02 after the soft reset"));
   stop_video();
@@ -451,7 +486,7 @@ task automatic test_dr05();
   program_coefficients();
   clear_status();
   figure_reset(lines);
-  start_frame(case_height);
+  start_frame_after_sync(case_height);
 
   wait_lines(lines, 1500.0);
   read_status(status);
@@ -547,7 +582,7 @@ task automatic test_dr08();
   program_registers(case_ctrl | CTRL_SCALER_EN);
   program_coefficients();
   clear_status();
-  start_frame(case_lines_in + 4);
+  start_frame_after_sync(case_lines_in + 4);
 
   // 1% slower from 100 cycles into an output line, until the next input line
   wait_line_while_writing(1, slow_line);
@@ -632,7 +667,7 @@ task automatic test_coef();
   for (int phase = 0; phase < 32; phase++)
     vertical_tap_of_phase[phase] = 1;
   expect_single_tap(lines + 4, centre);
-  start_frame(case_height);
+  start_frame_after_sync(case_height);
 
   // Two words in one active line: the second, a word the output uses, finds the queue full
   dropped = 6'd1;
@@ -669,7 +704,7 @@ task automatic test_coef();
   // Output lines at vertical phase 0 now take line m + 1
   vertical_tap_of_phase[0] = 2;
   expect_single_tap(lines, centre);
-  start_frame(case_height);
+  start_frame_after_sync(case_height);
   wait_lines(lines, 500.0);
   void'(judge_lines(0, lines - 1, 0, "coef, after the queued word"));
   expect_status(16'h0000, STATUS_COEF_DROP | STATUS_MISSED, "coef: end");
@@ -699,7 +734,7 @@ task automatic test_frames();
   video_source = SOURCE_FLAT;
   video_width = 1024;
   expect_none();
-  start_frame(short_lines);
+  start_frame_after_sync(short_lines);
   wait (!video_busy);
   expect_status(STATUS_LOCKED, STATUS_LOCKED | STATUS_FRAME_ABORT, "frames: at the end of the short frame");
 
