@@ -293,14 +293,34 @@ module mbist (
 
   logic [9:0] mismatch;
   logic [9:0] stage3_mismatch;
+  logic [9:0] ones_a;
+  logic [9:0] zeros_a;
+  logic [7:0] ones_b;
+  logic [7:0] zeros_b;
+
+  // Every pattern is a solid word, so each word is reduced to all ones and
+  // all zeros first and the expected value only selects between them: it then
+  // drives ten selects instead of 384 comparators.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      ones_a[i]  = &pa_rdata[i];
+      zeros_a[i] = ~|pa_rdata[i];
+      ones_b[i]  = &pb_rdata[i];
+      zeros_b[i] = ~|pb_rdata[i];
+    end
+    ones_a[8]  = &rdata_v;
+    zeros_a[8] = ~|rdata_v;
+    ones_a[9]  = &rdata_h;
+    zeros_a[9] = ~|rdata_h;
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      mismatch[i] = (check_a[2] & (pa_rdata[i] != {32{expect_a[2]}}))
-                  | (check_b[2] & (pb_rdata[i] != {32{expect_b[2]}}));
+      mismatch[i] = (check_a[2] & ~(expect_a[2] ? ones_a[i] : zeros_a[i]))
+                  | (check_b[2] & ~(expect_b[2] ? ones_b[i] : zeros_b[i]));
     end
-    mismatch[8] = check_coef[2] & (rdata_v != {64{expect_a[2]}});
-    mismatch[9] = check_coef[2] & (rdata_h != {64{expect_a[2]}});
+    mismatch[8] = check_coef[2] & ~(expect_a[2] ? ones_a[8] : zeros_a[8]);
+    mismatch[9] = check_coef[2] & ~(expect_a[2] ? ones_a[9] : zeros_a[9]);
   end
 
   // The compare is registered on its own, because the read data crosses the
