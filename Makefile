@@ -253,6 +253,23 @@ test-netlist-sim: $(SIM_DIR)/chains.f
 	$(call simulate_failing,bist_tb,$(FAULTS)/sram_read.log,$(FAULTS)/sram_read.v $(BIST_FILES))
 	grep 'BIST FAIL' $(FAULTS)/sram_read.log
 
+# Line scheduler time-out on the RTL: line starts 40 ms apart keep it clear
+# through a 120 ms frame, and it is set 50 ms after the last one
+TIMEOUT_FILES := rtl/admiral_pkg.sv rtl/line_scheduler.sv tests/timeout/timeout_tb.sv
+
+.PHONY: timeout-sim test-timeout-sim
+
+timeout-sim: $(TIMEOUT_FILES)
+	@mkdir -p $(SIM_DIR)
+	$(call simulate,timeout_tb,$(SIM_DIR)/timeout.log,$(TIMEOUT_FILES))
+	grep 'TIMEOUT PASS' $(SIM_DIR)/timeout.log
+
+# The check must fail when the line starts are more than 50 ms apart
+test-timeout-sim: $(TIMEOUT_FILES)
+	@mkdir -p $(SIM_DIR)
+	$(call simulate_failing,timeout_tb,$(SIM_DIR)/timeout_gap.log,$(TIMEOUT_FILES) +gap_cycles=5000001)
+	grep 'TIMEOUT FAIL' $(SIM_DIR)/timeout_gap.log
+
 # ============================================================================
 # Equivalence, early sign-off and CI
 # ============================================================================

@@ -35,6 +35,7 @@ step equiv      make BUILD="$BUILD" equiv
 step early      make BUILD="$BUILD" early
 step floorplan  make BUILD="$BUILD" check-floorplan test-check-floorplan
 step netlist    make BUILD="$BUILD" scan-sim reset-sim bist-sim test-netlist-sim
+step timeout    make BUILD="$BUILD" timeout-sim test-timeout-sim
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
