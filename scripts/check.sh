@@ -29,7 +29,7 @@ step() {
 }
 
 step model      python3 -m unittest discover -s model
-step signoff    signoff run signoff/admiral.toml -j 4 --only lock,design,bench --out "$BUILD/signoff/admiral.check"
+step signoff    signoff run signoff/admiral.toml -j 4 --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/admiral.check"
 step flow       make BUILD="$BUILD" synth floorplan place
 step equiv      make BUILD="$BUILD" equiv
 step early      make BUILD="$BUILD" early
