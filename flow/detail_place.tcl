@@ -10,7 +10,9 @@ read_views 0
 read_constraints
 set_routing_layers -signal $signal_layers
 
-# Slew, capacitance and fanout of 8, then rows
+# Slew, capacitance and fanout of 8, then rows. The scan outputs' kept
+# buffers name the chain ends that the equivalence check holds at 0.
+set_dont_touch [get_cells u_scan_tie*]
 estimate_parasitics -placement
 repair_design
 detailed_placement

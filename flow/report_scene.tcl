@@ -88,3 +88,16 @@ report_checks -path_delay max -group_path_count 3 -format end -digits 3 >> $path
 report_checks -path_delay min -group_path_count 3 -format end -digits 3 >> $paths
 report_checks -path_delay max -digits 3 -fields {fanout capacitance slew} >> $paths
 report_checks -path_delay min -digits 3 >> $paths
+
+# ============================================================================
+# Capture from the input FIFO
+# ============================================================================
+
+# The FIFO entries are written on clk_vin and read on clk_core. In shift mode
+# both clocks come from the test clock, so these capture paths are timed there.
+set fifo_clock_pins [get_pins -filter "is_register_clock == true" u_core.u_vin_fifo.gen_entry*/CLK]
+set handle [open $paths a]
+puts $handle "\nPaths from the input FIFO entries ([llength $fifo_clock_pins] clock pins)"
+close $handle
+report_checks -from $fifo_clock_pins -path_delay max -digits 3 >> $paths
+report_checks -from $fifo_clock_pins -path_delay min -digits 3 >> $paths

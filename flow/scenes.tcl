@@ -58,6 +58,10 @@ proc read_scenes {} {
 # Pads, latches, fill, decap and antenna cells are placed by hand only;
 # delay cells stay free for hold repair.
 proc set_repair_cells {} {
+  # The scan outputs' kept buffers name the chain ends that the equivalence
+  # check holds at 0, so no repair may remove them
+  set_dont_touch [get_cells u_scan_tie*]
+
   set_dont_use {
     sg13g2_IOPad*
     sg13g2_dlh*
