@@ -146,6 +146,13 @@ set buffer_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 20 * $dbu) / d
 insert_buffer -buffer_cell sg13g2_buf_8 -net [$forward_leaf getName] \
   -load_pins [list [$forward_pad getName]/c2p] -location [list $buffer_x $buffer_y] \
   -buffer_name clk_vout_buffer -net_name clk_vout_forward
+
+# That leaf's wire runs to the buffer beside the pad, so its driver is a
+# strong buffer that no repair may shrink: as sized by the tree, it gave the
+# leaf's register a clock slew of 201 ps against 150.
+set leaf_driver [[$forward_leaf getFirstOutput] getInst]
+$leaf_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+set_dont_touch [get_cells [$leaf_driver getName]]
 detailed_placement
 puts "clk_vout pad from [$forward_leaf getName], [expr {$nearest / $dbu}] um from the pad"
 

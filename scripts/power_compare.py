@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import re
 import shlex
 import subprocess
 import sys
@@ -26,8 +27,8 @@ class RunError(Exception):
 # ============================================================================
 
 def run_power(config, plusargs, out, cores):
-    """One power check of the configuration, with the workload given as plusargs."""
-    command = ["signoff", "run", config, "--only", "power", "-j", str(cores), "--out", str(out)]
+    """Power and IR-drop checks of the configuration, with the workload given as plusargs."""
+    command = ["signoff", "run", config, "--only", "power,ir", "-j", str(cores), "--out", str(out)]
     if plusargs:
         command += ["-D", f"workload={plusargs}"]
     print("+ " + shlex.join(command), flush=True)
@@ -51,6 +52,7 @@ def read_run(out):
         reason = failed[0]["text"] if failed else "; ".join(check.get("notes", [])) or check["status"]
         raise RunError(f"power check {check['status']}: {reason}")
     figures = {name: entry["value"] for name, entry in check.get("figures", {}).items()}
+    drops = read_drops(json.loads(report_file.read_text()).get("checks", {}).get("ir"), report_file)
     tsv = out / "power" / "instances.tsv"
     if not tsv.is_file():
         raise RunError(f"{tsv}: missing")
@@ -62,8 +64,25 @@ def read_run(out):
             unit = unit_of(fields[0].replace("\\", ""), fields[1])
             units[unit] = units.get(unit, 0.0) + 1e3 * float(fields[5])
     return {"total": figures["power_mw"], "parts": {part: figures.get(f"{part}_power_mw") for part in PARTS},
-            "window_ns": figures.get("workload_ns"), "units": units,
+            "window_ns": figures.get("workload_ns"), "units": units, "drops": drops,
             "filters": sum(units.get(unit, 0.0) for unit in FILTER_UNITS)}
+
+
+def read_drops(check, report_file):
+    """Static drop in % of each rail, and the failed items, of one run's IR check."""
+    if not check:
+        raise RunError(f"{report_file}: no ir check")
+    drops = {}
+    for item in check.get("items", []):
+        if not item["name"].startswith("drop/"):
+            continue
+        match = re.match(r"\s*([0-9.]+) %", item["text"])
+        if not match:
+            raise RunError(f"{report_file}: unparsed ir item {item['name']}: {item['text']}")
+        drops[item["name"][5:]] = (float(match.group(1)), item["status"])
+    if not drops:
+        raise RunError(f"{report_file}: the ir check has no drop items")
+    return drops
 
 
 # ============================================================================
@@ -90,7 +109,7 @@ def write_rst(cases, results, reference, findings, output):
         "Power of the Virus and the Busiest Modes",
         "========================================",
         "",
-        "Each workload was run on the final netlist by the sign-off power check,",
+        "Each workload was run on the final netlist by the sign-off power and IR-drop checks,",
         "at the typical corner over the workload's steady window. The runs and their plusargs are listed below.",
         "",
     ]
@@ -105,13 +124,18 @@ def write_rst(cases, results, reference, findings, output):
         rows += [[part.capitalize(), *(_number(results[name]["parts"][part]) for name in measured)] for part in PARTS]
         rows.append(["Window (us)", *(_number(results[name]["window_ns"], 1e-3) for name in measured)])
         lines += table(["Part", *measured], rows)
+        rails = sorted({rail for name in measured for rail in results[name]["drops"]})
+        lines += ["Static IR drop of each rail in % of the supply, against the same limit for every workload, is given below.", ""]
+        lines += table(["Rail", *measured],
+                       [[rail, *(_drop(results[name]["drops"].get(rail)) for name in measured)] for rail in rails])
         units = sorted({unit for name in measured for unit in results[name]["units"]},
                        key=lambda unit: -max(results[name]["units"].get(unit, 0.0) for name in measured))
         lines += ["Power by unit (power/instances.tsv of each run) is given below in mW.", ""]
         lines += table(["Unit", *measured],
                        [[unit, *(f"{results[name]['units'].get(unit, 0.0):.3f}" for name in measured)] for unit in units])
     verdict = "passes" if not findings else "fails"
-    lines += [f"The comparison {verdict}: {reference} must draw the most power in total and in the filters."]
+    lines += [f"The comparison {verdict}: {reference} must draw the most power in total and in the filters, "
+              "and every workload must keep each rail within the IR-drop limit."]
     if findings:
         lines += [""] + [f"* {name}: {text}" for name, text in findings.items()]
     text = "\n".join(lines) + "\n"
@@ -119,6 +143,10 @@ def write_rst(cases, results, reference, findings, output):
         Path(output).parent.mkdir(parents=True, exist_ok=True)
         Path(output).write_text(text)
     return text
+
+
+def _drop(entry):
+    return "" if entry is None else f"{entry[0]:.3f} ({entry[1]})"
 
 
 def _number(value, scale=1.0):
@@ -156,14 +184,19 @@ def main():
         except (RunError, OSError, KeyError, ValueError) as error:
             findings[name] = str(error)
 
+    for name, result in results.items():
+        over = [rail for rail, (_, status) in result["drops"].items() if status != "pass"]
+        if over:
+            findings[name] = "; ".join(filter(None, [findings.get(name), f"IR drop over the limit on {', '.join(over)}"]))
+
     if reference in results:
         for name, _ in cases[1:]:
             if name not in results:
                 continue
             for what in ("total", "filters"):
                 if results[name][what] >= results[reference][what]:
-                    findings[name] = (findings.get(name, "") + f" {what} {results[name][what]:.2f} mW is not below "
-                                      f"{reference}'s {results[reference][what]:.2f} mW").strip()
+                    findings[name] = "; ".join(filter(None, [findings.get(name), f"{what} {results[name][what]:.2f} mW is not below "
+                                                                          f"{reference}'s {results[reference][what]:.2f} mW"]))
 
     text = write_rst(shown, results, reference, findings, args.output)
     if not args.output:
