@@ -1123,7 +1123,7 @@ modes load the logic harder and are compared with it.
      - 1600x900 at 100 MHz, 1:1 (H_STEP = V_STEP = 0x4000)
      - Input path busy 91% of each line
    * - busy1440
-     - 1440x810 checkerboard at 100 MHz (H_STEP = V_STEP = 0x399A)
+     - 1440x810 checkerboard at 100 MHz with STRESS (H_STEP = V_STEP = 0x399A)
      - Filter data changes in nine cycles of ten, input path busy 69%
 
 The project's power comparison shows the power maps of the virus and of

@@ -221,7 +221,8 @@ CASES = [
     Case("natural", 640, 480, 24, lambda width, height, lines:
          mixed_content(14, width, height, lines, text_share=0.5, bar_share=0.0),
          dict(cls_grad=40, reg_hi=18, reg_lo=6, out_hsync=40, out_hblank=72)),
-    Case("busy1440", 1440, 810, 16, lambda width, height, lines: busy_content(width, lines)),
+    Case("busy1440", 1440, 810, 16, lambda width, height, lines: busy_content(width, lines),
+         dict(ctrl=model.CTRL_STRESS)),
 ]
 
 

@@ -107,7 +107,10 @@ endfunction
 // test=virus: power-virus workload and throughput
 // ============================================================================
 
+// +case=full1600 or +case=busy1440 with their line length in +vin_htotal
+// runs a busy legal mode through the same steps, for the power comparison
 task automatic test_virus();
+  string       name;
   real         frame_delay_ns;
   int          lines;
   int          steady;
@@ -116,27 +119,35 @@ task automatic test_virus();
   logic [15:0] status;
 
   watchdog_us = 800.0;
-  setup_case("virus", plusarg_real("vin_period_ns", 10.0), plusarg_int("vin_htotal", 8250));
+  if (!$value$plusargs("case=%s", name))
+    name = "virus";
+  setup_case(name, plusarg_real("vin_period_ns", 10.0), plusarg_int("vin_htotal", 8250));
   video_blank_noise = 1'b0;
   lines = plusarg_int("lines", case_lines_out);
 
   // Scale registers first, coefficients while input line 0 comes in
   chip_reset(300.0);
   program_registers(case_ctrl | CTRL_SCALER_EN);
-  check(case_ctrl[1], "the virus case does not set STRESS");
+  if (name == "virus")
+    check(case_ctrl[1], "the virus case does not set STRESS");
 
   frame_delay_ns = coefficients_ns() - video_htotal * vin_period_ns + 1000.0;
   if (frame_delay_ns < 0.0)
     frame_delay_ns = 0.0;
   figure_reset(lines);
   frame_forget();
-  fork
+  if (name == "virus") begin
+    fork
+      program_coefficients();
+      begin
+        #(frame_delay_ns);
+        video_frame(case_height);
+      end
+    join_none
+  end else begin
     program_coefficients();
-    begin
-      #(frame_delay_ns);
-      video_frame(case_height);
-    end
-  join_none
+    start_frame_after_sync(case_height);
+  end
 
   // Output lines, then status before the last one ends
   wait_lines(lines - 1, 600.0);
@@ -157,12 +168,13 @@ task automatic test_virus();
   $display("FIGURE steady_end_ns %0d", longint'(line_end[lines - 1]));
   note($sformatf("virus: output lines %0d to %0d back to back", steady, lines - 1));
   check(figure_value() >= 1.0, $sformatf("pixels_per_cycle %0.4f below 1.0", figure_value()));
-  check(now_cycles() < 40000, $sformatf("the virus run took %0d core cycles, the limit is 40000", now_cycles()));
+  if (name == "virus")
+    check(now_cycles() < 40000, $sformatf("the virus run took %0d core cycles, the limit is 40000", now_cycles()));
   if ($value$plusargs("duty_from_ns=%d", duty_from) && $value$plusargs("duty_to_ns=%d", duty_to))
     check(duty_from >= longint'(line_start[steady]) && duty_to <= longint'(line_end[lines - 1]),
           $sformatf("duty window %0d..%0d ns is not inside the steady window %0d..%0d ns", duty_from, duty_to,
                     longint'(line_start[steady]), longint'(line_end[lines - 1])));
-  else
+  else if (name == "virus")
     report_error("the virus run needs +duty_from_ns and +duty_to_ns");
   video_stop = 1'b1;
 endtask
