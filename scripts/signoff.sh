@@ -61,12 +61,16 @@ pad_order() {
 # Netlist simulations on the routed database, in a folder of their own
 SIMULATION="NETLIST_DB=$BUILD/final/admiral.odb SIM_DIR=$BUILD/sim_final"
 
-step signoff          signoff run signoff/admiral.toml -j 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+step signoff          signoff run signoff/admiral.toml -j 4 ${SIGNOFF_ARGS:-}
 grep -h '^SIGNOFF ' "$LOGS/signoff.log" | tail -1
 step check-floorplan  make BUILD="$BUILD" check-floorplan
 step scan-sim         make BUILD="$BUILD" $SIMULATION scan-sim
 step reset-sim        make BUILD="$BUILD" $SIMULATION reset-sim
 step bist-sim         make BUILD="$BUILD" $SIMULATION bist-sim
+step timeout-sim      make BUILD="$BUILD" timeout-sim
+step ir-hotspots      make BUILD="$BUILD" ir-hotspots
+step power-compare    make BUILD="$BUILD" power-compare
 step pad-order        pad_order
 
 echo "$passed passed, $failed failed"
