@@ -309,3 +309,94 @@ function automatic logic [63:0] single_tap_word(input int tap);
   word[10 * tap +: 10] = 10'd256;
   return word;
 endfunction
+
+// ============================================================================
+// Split picture and the class decision
+// ============================================================================
+
+// Noise in columns below SPLIT_FLAT_FROM and from SPLIT_FLAT_TO on, one colour
+// per line between them. With CLS_GRAD 0, CLS_EQ 15 and CLS_RUN 1 a pixel's
+// event is set exactly when it equals its left neighbour, so the flat band
+// turns text from line 4 on and the noise stays picture.
+localparam int          SPLIT_FLAT_FROM  = 600;
+localparam int          SPLIT_FLAT_TO    = 1000;
+localparam logic [15:0] SPLIT_CLS_THRESH = 16'h001F;
+
+function automatic logic [23:0] split_pixel(input int line, input int column);
+  logic [31:0] hash;
+  if (column >= SPLIT_FLAT_FROM && column < SPLIT_FLAT_TO)
+    return {8'(40 + 16 * line), 8'(200 - 8 * line), 8'(90 + 5 * line)};
+  hash = 32'(line) * 32'h9E37_79B1 ^ 32'(column) * 32'h85EB_CA77;
+  hash = hash ^ (hash >> 15);
+  hash = hash * 32'h2C1B_3C6D;
+  hash = hash ^ (hash >> 12);
+  return hash[23:0];
+endfunction
+
+// Text bits of the split picture, lines 0 to lines - 1 of width columns
+bit split_text [$];
+
+function automatic void split_text_build(input int width, input int lines);
+  int conf_above [$];
+  bit text_above [$];
+  bit event_bit;
+  int conf;
+  split_text = {};
+  for (int x = 0; x < width; x++) begin
+    conf_above.push_back(0);
+    text_above.push_back(1'b0);
+  end
+  for (int n = 0; n < lines; n++)
+    for (int x = 0; x < width; x++) begin
+      event_bit = x > 0 && split_pixel(n, x) == split_pixel(n, x - 1);
+      conf = clamp(conf_above[x] + (event_bit ? 1 : -1), 0, 7);
+      text_above[x] = text_above[x] ? (conf >= 3) : (conf >= 5);
+      conf_above[x] = conf;
+      split_text.push_back(text_above[x]);
+    end
+endfunction
+
+// Output lines 0 to lines - 1 of the split picture at 1:1 scaling, where the
+// class picks the single tap: smooth words pass (m, c), sharp words (m + 1, c + 1)
+function automatic void expect_split_classes(input int lines, input int width, input int height,
+                                             input int sharp_at, input int region_high, input int region_low);
+  int   m;
+  int   c;
+  int   votes;
+  int   total;
+  bit   cls;
+  bit   left;
+  bit   region;
+  int   count;
+  int   line;
+  int   column;
+  split_text_build(width, lines + 3);
+  expect_pixels = {};
+  expect_lines = lines;
+  for (int k = 0; k < lines; k++) begin
+    m = k;
+    left = 1'b0;
+    region = 1'b0;
+    count = 0;
+    for (int j = 0; j < OUT_W; j++) begin
+      c = clamp(j, 0, width - 1);
+      votes = 0;
+      for (int t = -1; t <= 2; t++)
+        votes = votes + int'(split_text[clamp(m + t, 0, height - 1) * width + c]);
+      cls = votes + int'(left) + int'(region) >= sharp_at;
+      left = cls;
+      if (j % 32 == 31) begin
+        total = count + int'(cls);
+        if (total >= region_high)
+          region = 1'b1;
+        else if (total <= region_low)
+          region = 1'b0;
+        count = 0;
+      end else
+        count = count + int'(cls);
+      line = clamp(m + int'(cls), 0, height - 1);
+      column = clamp(c + int'(cls), 0, width - 1);
+      expect_pixels.push_back(split_pixel(line, column));
+    end
+  end
+endfunction

@@ -191,7 +191,7 @@ task automatic test_resets();
 endtask
 
 // ============================================================================
-// test=dr07: soft resets over the cycles of a FIFO crossing
+// test=dr07: soft resets over the cycles of a FIFO crossing, FIFO overflow
 // ============================================================================
 
 task automatic test_dr07();
@@ -223,6 +223,26 @@ task automatic test_dr07();
     soft_reset_pulse(start + 300.0 + 5.3 * point, CTRL_SOFT_RST_VIN | CTRL_SOFT_RST_DP, "both");
     check_next_frame(2, $sformatf("dr07: both soft resets at offset %0.1f ns", 5.3 * point));
   end
+
+  // clk_vin at 8 ns, faster than clk_core, fills the FIFO within a line
+  next_line_start(start);
+  vin_period_ns = 8.0;
+  next_line_start(start);
+  next_line_start(start);
+  expect_status(STATUS_FIFO_OVF, STATUS_FIFO_OVF, "dr07: input lines with clk_vin at 8 ns");
+
+  // After SOFT_RST_VIN the FIFO takes no entry until the next frame start
+  soft_reset_pulse($realtime, CTRL_SOFT_RST_VIN, "SOFT_RST_VIN");
+  clear_status();
+  next_line_start(start);
+  next_line_start(start);
+  next_line_start(start);
+  expect_status(16'h0000, STATUS_FIFO_OVF, "dr07: input lines after SOFT_RST_VIN, before a frame start");
   stop_video();
+  start_frame(4);
+  video_wait_line(2);
+  expect_status(STATUS_FIFO_OVF, STATUS_FIFO_OVF, "dr07: input frame after SOFT_RST_VIN with clk_vin at 8 ns");
+  stop_video();
+  vin_period_ns = 13.0;
   spi_gap_ns = 50.0;
 endtask

@@ -511,7 +511,7 @@ task automatic test_dr05();
 endtask
 
 // ============================================================================
-// test=dr06: memory BIST in func mode and in bist mode
+// test=dr06: memory BIST in func mode and in bist mode, input clock in shift mode
 // ============================================================================
 
 // Sessions of the SRAM models: 1 func, 2 bist, 3 bist with a single-port
@@ -538,7 +538,8 @@ task automatic bist_func_run(input logic [15:0] expected, input string what);
 endtask
 
 task automatic bist_mode_run(input logic fail_expected, input string what);
-  realtime started;
+  realtime     started;
+  logic [15:0] value;
   chip_reset(300.0, MODE_BIST);
   core_cycles(8);
   check(!vout_de, {what, ": vout_de (BIST done) high as the run starts"});
@@ -550,6 +551,112 @@ task automatic bist_mode_run(input logic fail_expected, input string what);
   check(vout_hs == fail_expected, $sformatf("%s: vout_hs (BIST fail) is %0d", what, vout_hs));
   core_cycles(100);
   check(vout_de && vout_hs == fail_expected, {what, ": done and fail do not hold"});
+
+  // The SPI port works as in func mode, so every frame is decoded
+  reg_read(REG_BIST_STATUS, value);
+  check(value[1:0] == {fail_expected, 1'b1} && value[12] == 1'b0,
+        $sformatf("%s: BIST_STATUS 0x%04h in the first SPI frame", what, value));
+  reg_expect(REG_ID, 16'hAD51);
+endtask
+
+// In shift mode clk_spi is clk_core, so the one frame decoded after rst_n
+// starts at the first clk_core edge after the release and never ends. It
+// writes CTRL, then the reset values up to COEF_ADDR, and from there the burst
+// stays on COEF_DATA0 to COEF_DATA3, which take zeros.
+task automatic shift_spi_stream(input logic [15:0] ctrl);
+  spi_out = {};
+  spi_push(16'd0, 1);
+  spi_push({9'd0, REG_CTRL}, 7);
+  spi_push(ctrl, 16);
+  for (int address = REG_STATUS; address <= REG_COEF_ADDR; address++)
+    spi_push(mirror[address], 16);
+  foreach (spi_out[i]) begin
+    spi_mosi = spi_out[i];
+    @(negedge clk_core);
+  end
+  spi_mosi = 1'b0;
+endtask
+
+// Input frame on clk_core, pins changing on its falling edge
+task automatic shift_video_frame(input int lines, input int width, input int htotal);
+  @(negedge clk_core);
+  vin_vs = 1'b1;
+  repeat (video_vsync)
+    @(negedge clk_core);
+  vin_vs = 1'b0;
+  repeat (video_vporch)
+    @(negedge clk_core);
+  for (int line = 0; line < lines; line++)
+    for (int x = 0; x < htotal; x++) begin
+      vin_de = x < width;
+      {vin_r, vin_g, vin_b} = x < width ? video_colour : 24'd0;
+      @(negedge clk_core);
+    end
+  video_idle();
+endtask
+
+// Shift mode with clk_vin stopped: the input domain runs on clk_core at
+// 25 MHz, so an input frame start on the vin pins ends the free-run frame
+task automatic shift_input_run();
+  int waited;
+  int limit;
+  bit rose;
+
+  monitor_stop();
+  spi_idle();
+  rst_n = 1'b0;
+  #(RESET_MIN_NS / 4.0);
+  test_mode = 2'b01;
+  scan_en = 1'b0;
+  vin_clock_stop();
+  video_idle();
+  core_period_ns = 40.0;
+  #(RESET_MIN_NS);
+  mirror_reset();
+  timing_load();
+
+  // clk_spi edges are clk_core edges, so rst_n rises between two of them
+  @(negedge clk_core);
+  #(core_period_ns / 4.0);
+  spi_cs_n = 1'b0;
+  rst_n = 1'b1;
+  shift_spi_stream(CTRL_SCALER_EN);
+
+  // After the sync lines of the reset frame, one input frame
+  waited = 0;
+  while (vout_vs && waited < (timing_vsync + 1) * timing_htotal) begin
+    @(posedge clk_core);
+    waited = waited + 1;
+  end
+  check(!vout_vs, "shift mode: vout_vs of the free-run frame after rst_n does not end");
+  core_cycles(100);
+  limit = 2 * timing_htotal;
+  fork
+    shift_video_frame(2, 1024, 1100);
+    begin
+      // The free-run frame ends at once and its sync lines follow
+      wait (vin_de);
+      waited = 0;
+      while (!vout_vs && waited < limit) begin
+        @(posedge clk_core);
+        waited = waited + 1;
+      end
+      rose = vout_vs;
+    end
+  join
+  note($sformatf("shift mode: vout_vs rose %0d cycles after the first input pixel", waited));
+  check(rose, $sformatf("shift mode: no vout_vs within %0d cycles of an input frame start with clk_vin stopped",
+                        limit));
+
+  // Back to func mode at 100 MHz
+  spi_cs_n = 1'b1;
+  rst_n = 1'b0;
+  #(RESET_MIN_NS / 4.0);
+  test_mode = MODE_FUNC;
+  core_period_ns = 10.0;
+  vin_clock_start(10.0);
+  chip_reset(RESET_MIN_NS);
+  reg_expect(REG_ID, 16'hAD51);
 endtask
 
 task automatic test_dr06();
@@ -563,6 +670,7 @@ task automatic test_dr06();
   bist_func_run(BIST_DONE | BIST_FAIL | 16'h03FC, "func BIST, fault in the line SRAMs");
   bist_func_run(BIST_DONE, "func BIST again");
   expect_status(16'h0000, STATUS_STICKY, "after BIST");
+  shift_input_run();
 endtask
 
 // ============================================================================
@@ -639,7 +747,8 @@ task automatic test_dr08();
 endtask
 
 // ============================================================================
-// test=coef: coefficient writes during active video and across SOFT_RST_DP
+// test=coef: coefficient writes during active video and across SOFT_RST_DP,
+// and the class choice between smooth and sharp words
 // ============================================================================
 
 task automatic program_single_tap(input int vertical, input int horizontal);
@@ -721,6 +830,31 @@ task automatic test_coef();
   void'(judge_lines(0, lines - 1, 0, "coef, after the queued word"));
   expect_status(16'h0000, STATUS_COEF_DROP | STATUS_MISSED, "coef: end");
   stop_video();
+
+  // Class per pixel: smooth words pass (m, c), sharp words pass (m + 1, c + 1)
+  coef_write(1'b0, 6'h00, single_tap_word(1));
+  wait_coef_idle();
+  coef_write(1'b0, 6'h20, single_tap_word(2));
+  wait_coef_idle();
+  coef_write(1'b1, 6'h00, single_tap_word(centre));
+  wait_coef_idle();
+  coef_write(1'b1, 6'h20, single_tap_word(centre + 1));
+  wait_coef_idle();
+  reg_write_burst(REG_IN_WIDTH, '{16'd1600, 16'd900, 16'h4000, 16'h0000, 16'h4000, 16'h0000,
+                                 SPLIT_CLS_THRESH, 16'h08A2});
+  expect_split_classes(lines, 1600, 900, 2, 20, 8);
+
+  // Gaps of one and two pixels between lines, so the last writes of a line
+  // meet the reads for the next line's first pixels at either parity
+  video_source = SOURCE_SPLIT;
+  video_width = 1600;
+  video_htotal = 1601;
+  video_odd_longer = 1;
+  start_frame_after_sync(lines + 2);
+  wait_lines(lines, 500.0);
+  void'(judge_lines(0, lines - 1, 0, "coef, classes of the split picture"));
+  stop_video();
+  video_odd_longer = 0;
 endtask
 
 // ============================================================================

@@ -2,12 +2,14 @@
 // admiral_tb_video.svh  --  input video source on clk_vin
 // ============================================================================
 
-localparam int SOURCE_CASE = 0;
-localparam int SOURCE_FLAT = 1;
+localparam int SOURCE_CASE  = 0;
+localparam int SOURCE_FLAT  = 1;
+localparam int SOURCE_SPLIT = 2;
 
 // Line timing in clk_vin cycles
 int          video_width      = 320;
 int          video_htotal     = 8250;
+int          video_odd_longer = 0;
 int          video_hsync      = 8;
 int          video_vsync      = 4;
 int          video_vporch     = 8;
@@ -35,6 +37,8 @@ endfunction
 function automatic logic [23:0] source_pixel(input int line, input int column);
   if (video_source == SOURCE_FLAT)
     return video_colour;
+  if (video_source == SOURCE_SPLIT)
+    return split_pixel(line, column);
   return input_pixel(line, column);
 endfunction
 
@@ -46,9 +50,12 @@ task automatic video_idle();
   {vin_r, vin_g, vin_b} = 24'd0;
 endtask
 
+// Odd lines are video_odd_longer cycles longer
 task automatic video_line_out(input int line);
   logic [23:0] pixel;
-  for (int x = 0; x < video_htotal; x++) begin
+  int          total;
+  total = video_htotal + (line % 2) * video_odd_longer;
+  for (int x = 0; x < total; x++) begin
     @(negedge clk_vin);
     if (x < video_width) begin
       pixel = source_pixel(line, x);
