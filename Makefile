@@ -31,7 +31,7 @@ POST_PLACE  := flow/scenes.tcl flow/queries.tcl
 # Timing reports of each sign-off mode at the slow and the fast corner
 SCENE_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow fast,$(1)/timing_$(mode)_$(corner).txt))
 
-.PHONY: synth floorplan place cts global-route route eco gds check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco gds check-floorplan check-floorplan-final test-check-floorplan FORCE
 
 synth: $(SYNTH_DIR)/admiral.v
 floorplan: $(FLOORPLAN_DIR)/scan.odb $(FLOORPLAN_DIR)/floorplan.png
@@ -168,6 +168,10 @@ sram-hold: $(PLACE_DIR)/sram_hold_func.txt
 
 check-floorplan: $(PLACE_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl $(LEF_ARGS)
+
+# The same targets on the routed layout
+check-floorplan-final: $(FINAL_DIR)/admiral.odb
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/admiral.def --settings flow/settings.tcl $(LEF_ARGS)
 
 # The check must fail, by its own findings, on a layout that misses the targets
 test-check-floorplan:

@@ -123,7 +123,7 @@ def check_utilization(layout, settings, sizes, checks):
     area = 0.0
     for name, component in layout.components.items():
         master = component[0]
-        if master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        if master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad", "sg13g2_fill_", "sg13g2_decap_")):
             continue
         if master not in sizes:
             checks.expect("sizes", False, f"no LEF size for {master}")
@@ -206,6 +206,9 @@ def check_pins(layout, settings, checks):
         checks.expect(f"{net} pads", good, f"by side {dict(sides)}")
 
 
+REPEATERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate", "sg13g2_dlyb")
+
+
 def check_chains(layout, settings, checks):
     """Each chain from the core side of vin_r[k] to a scan output, through buffers."""
     chains = int(settings["scan_chains"])
@@ -222,13 +225,14 @@ def check_chains(layout, settings, checks):
                     scan_input[net] = inst
                 elif pin == "Q":
                     output_of[inst] = net
-            elif master.startswith("sg13g2_buf_"):
+            elif master.startswith(REPEATERS):
                 if pin == "A":
                     buffers_on[net].append(inst)
-                elif pin == "X":
+                elif pin in ("X", "Y"):
                     output_of[inst] = net
 
-    # Repair may buffer a chain link: follow buffers to the next scan input
+    # Repair may buffer a chain link, and hold repair may delay it: follow
+    # buffers, inverters and delay cells to the next scan input
     def reach(net):
         nets, todo = [], [net]
         while todo:

@@ -64,7 +64,7 @@ SIMULATION="NETLIST_DB=$BUILD/final/admiral.odb SIM_DIR=$BUILD/sim_final"
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 step signoff          signoff run signoff/admiral.toml -j 4 ${SIGNOFF_ARGS:-}
 grep -h '^SIGNOFF ' "$LOGS/signoff.log" | tail -1
-step check-floorplan  make BUILD="$BUILD" check-floorplan
+step check-floorplan  make BUILD="$BUILD" check-floorplan-final
 step scan-sim         make BUILD="$BUILD" $SIMULATION scan-sim
 step reset-sim        make BUILD="$BUILD" $SIMULATION reset-sim
 step bist-sim         make BUILD="$BUILD" $SIMULATION bist-sim
