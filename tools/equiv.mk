@@ -25,6 +25,6 @@ gatesyn ref --top admiral --threads 4 --all-boxes $(addprefix --lib ,$(EQUIV_LIB
 cp tools/equiv_pads.v $(1)/in/pads.v
 sed -e 's|@PLATFORM@|$(EQUIV_PLATFORM)|g' -e 's|@KIT@|$(EQUIV_KIT)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
   tools/equiv_job.yaml > $(1)/job.yaml
-cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-  grep 'Verdict' "$$(realpath $(1))/run.log"; test $$status -eq 0
+folder=$$(realpath $(1)) && cd "$$folder" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+  grep 'Verdict' "$$folder/eqcheck.log"; test $$status -eq 0
 endef

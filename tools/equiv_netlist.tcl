@@ -16,6 +16,8 @@ set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set cut 0
 foreach inst [$block getInsts] {
   if {![string match *u_scan_tie*.u_buffer [$inst getName]]} continue
+  # The layout keeps these buffers from the repairs; this copy may cut them
+  $inst setDoNotTouch 0
   set input [$inst findITerm A]
   $input disconnect
   set tie [odb::dbInst_create $block $tie_master "[$inst getName]_equiv_tie"]
