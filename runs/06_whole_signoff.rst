@@ -68,9 +68,24 @@ Die                             3,049 um         3,046 um
 ==============================  ===============  ==============
 
 The seven mutants that survived this run got bench checks afterwards (commit
-588b8eb): five now fail on their mutant, and two change nothing at the ports
-(a register whose reset value never reaches an output, and the RTL's scan
-tie-off, which stitching replaces).
+588b8eb). Each new check fails on a mutated copy of its RTL file built outside
+the sign-off command, and two survivors change nothing at the ports (a register
+whose reset value never reaches an output, and the RTL's scan tie-off, which
+stitching replaces). A partial sign-off run of lock, design, bench, coverage
+and mutants on commit 17ff293 then gave:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     lines 96.117 %, branches 94.99 % (at least 90)
+    PASS  mutants      all 90 % (27 of 30), control 100 % (20 of 20)
+      note: survivor 11 (all): rtl/line_writer.sv:342: hold_index[0] stuck at 1
+      note: survivor 19 (all): class_decision region is never reset
+      note: survivor 27 (all): scan_tie low stuck at 1
+
+Survivor 11 still survives in the command's own draw, although the new split
+picture with one- and two-pixel line gaps catches the copy built by hand. It
+is listed as open.
 
 The project's own checks on this layout were run one by one: the floorplan and
 scan target check on the routed DEF (utilization 0.536, chains of 638 and 639
