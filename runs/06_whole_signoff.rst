@@ -72,7 +72,7 @@ The seven mutants that survived this run got bench checks afterwards (commit
 the sign-off command, and two survivors change nothing at the ports (a register
 whose reset value never reaches an output, and the RTL's scan tie-off, which
 stitching replaces). A partial sign-off run of lock, design, bench, coverage
-and mutants on commit 17ff293 then gave:
+and mutants on commit 830b48b then gave:
 
 ::
 
