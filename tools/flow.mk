@@ -66,3 +66,9 @@ define metal_fill
 $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(1) \
   > $(2:.gds=_fill.log) 2>&1 || (tail -20 $(2:.gds=_fill.log); false)
 endef
+
+# $(call own_metal_fill,GDS_IN,GDS_OUT): Metal1 to Metal5 fill of our own in
+# the gaps of the kit's, where its density windows stay under 30 %
+define own_metal_fill
+$(KLAYOUT) -zz -r flow/fill_metal.py -rd input_file=$(1) -rd output_file=$(2) > $(2:.gds=.log) 2>&1 || (tail -20 $(2:.gds=.log); false)
+endef
