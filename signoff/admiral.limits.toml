@@ -78,3 +78,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: a square die sized by a core at 52% utilization of
+# the frozen netlist (3,046 um a side), with 20 um a side for later ECO cells.
+[[goal]]
+figure = "die_area_um2"
+max = 9.40e6
