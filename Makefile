@@ -72,7 +72,7 @@ $(ECO_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/eco.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FINAL_DIR)/inputs.sha256: FORCE
-	$(call inputs_hash,flow/merge_gds.py flow/fill_active.py tools/flow.mk)
+	$(call inputs_hash,flow/merge_gds.py flow/fill_active.py flow/fill_metal.py tools/flow.mk)
 
 # ============================================================================
 # Stages
@@ -121,7 +121,8 @@ $(FINAL_DIR)/admiral.odb $(FINAL_DIR)/admiral.def: $(ECO_DIR)/eco.odb
 	@test -f $@
 
 # GDS: the repaired DEF with the kit's cell layouts, then seal ring, Activ
-# and GatPoly fill, and metal fill
+# and GatPoly fill, the kit's metal fill, and metal fill of our own where
+# the kit's leaves density windows short
 $(FINAL_DIR)/merged.gds: $(FINAL_DIR)/admiral.def $(FINAL_DIR)/inputs.sha256
 	$(call merge_gds,$<,$@)
 
@@ -131,8 +132,11 @@ $(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds
 $(FINAL_DIR)/active.gds: $(FINAL_DIR)/sealed.gds
 	$(call active_fill,$<,$@)
 
-$(FINAL_DIR)/admiral.gds: $(FINAL_DIR)/active.gds
+$(FINAL_DIR)/kit_fill.gds: $(FINAL_DIR)/active.gds
 	$(call metal_fill,$<,$@)
+
+$(FINAL_DIR)/admiral.gds: $(FINAL_DIR)/kit_fill.gds
+	$(call own_metal_fill,$<,$@)
 
 # Timing of one mode and corner: placement estimates after the tree, global
 # routes, and extraction after detailed routing
