@@ -61,8 +61,9 @@ pad_order() {
 # Netlist simulations on the routed database, in a folder of their own
 SIMULATION="NETLIST_DB=$BUILD/final/admiral.odb SIM_DIR=$BUILD/sim_final"
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
-step signoff          signoff run signoff/admiral.toml -j 4 ${SIGNOFF_ARGS:-}
+# A release run by default; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# instead, since a release compares its figures with that record
+step signoff          signoff run signoff/admiral.toml -j ${SIGNOFF_JOBS:-4} ${SIGNOFF_ARGS:---release}
 grep -h '^SIGNOFF ' "$LOGS/signoff.log" | tail -1
 step check-floorplan  make BUILD="$BUILD" check-floorplan-final
 step scan-sim         make BUILD="$BUILD" $SIMULATION scan-sim
