@@ -358,23 +358,36 @@ $(HANDOFF_LOG)/read_back.txt: $(HANDOFF_VIEWS)
 # ============================================================================
 
 # The pad-order document from the settings and the routed layout's bond
-# pads; the script fails where the layout leaves the settings' order
+# pads; the script fails on an order that breaks the specification's pad
+# rules and where the layout leaves the settings' order
 PAD_DEF      ?= $(FINAL_DIR)/admiral.def
 PAD_RTL      := rtl/admiral.sv rtl/pad_in.sv rtl/pad_out.sv rtl/pad_supply.sv
+PAD_ARGS     := --top rtl/admiral.sv --pad-in rtl/pad_in.sv --pad-out rtl/pad_out.sv --pad-supply rtl/pad_supply.sv
 PAD_ORDER    := $(HANDOFF_DIR)/pad_order.rst
 
-.PHONY: pad-order
+.PHONY: pad-order check-pad-order test-pad-order
 
 $(HANDOFF_LOG)/pad_order.sha256: FORCE
 	$(call inputs_hash,scripts/pad_order.py scripts/flowsettings.py flow/settings.tcl $(PAD_RTL))
 
 $(PAD_ORDER): $(PAD_DEF) $(HANDOFF_LOG)/pad_order.sha256
-	python3 scripts/pad_order.py --settings flow/settings.tcl --top rtl/admiral.sv --pad-in rtl/pad_in.sv \
-	  --pad-out rtl/pad_out.sv --pad-supply rtl/pad_supply.sv --def $(PAD_DEF) --command 'make pad-order' \
-	  --output $@
+	python3 scripts/pad_order.py --settings flow/settings.tcl $(PAD_ARGS) --def $(PAD_DEF) \
+	  --command 'make pad-order' --output $@
 
 pad-order: $(PAD_ORDER)
 	cmp -s $< doc/pad_order.rst || cp $< doc/pad_order.rst
+
+# The settings' order held to the rules, without a layout
+check-pad-order:
+	@mkdir -p $(BUILD)
+	python3 scripts/pad_order.py --settings flow/settings.tcl $(PAD_ARGS) --output $(BUILD)/pad_order_settings.rst
+
+# The check must fail, by its own findings, on an order that breaks the rules
+test-pad-order:
+	@mkdir -p $(BUILD)
+	python3 scripts/pad_order.py --settings tests/cases/pad_order_miss/settings.tcl $(PAD_ARGS) \
+	  --output $(BUILD)/pad_order_miss.rst > $(BUILD)/pad_order_miss.txt; test $$? -eq 1
+	grep '^FAIL' $(BUILD)/pad_order_miss.txt
 
 # ============================================================================
 # Sign-off

@@ -18,7 +18,9 @@ here as "specification section N".
 
 The signal ports are listed below. All inputs use sg13g2_IOPadIn through the
 ``pad_in`` wrapper, and all outputs use sg13g2_IOPadOut30mA through
-``pad_out``.
+``pad_out``. The Side column gives the sides that the specification allows
+for each port, and the Admiral-SCL Pad Order gives the side and position of
+every pad.
 
 .. list-table::
    :header-rows: 1
@@ -157,42 +159,51 @@ The signal ports are listed below. All inputs use sg13g2_IOPadIn through the
      - In
      - South
      - clk_core
-     - Scan enable, 0 in func and bist mode
+     - Scan enable, held at 0 in func and bist mode
 
-The supply pads are spread as follows. The exact pad order is given in the
-pad-order document of the hand-off. A side holds at most 30 pads.
+The supply pads are spread as follows. A side holds at most 30 pads. The
+pad-order generator checks these rules and the sides above against the flow
+settings (Admiral-SCL Pad Order, section 7).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 8 56
+   :widths: 12 20 8 12 48
 
    * - Supply
      - Pad cell
      - Count
+     - Voltage
      - Placement
    * - VDD
      - sg13g2_IOPadVdd
      - 5
+     - 1.2 V
      - One near the middle of each side, a second on the north
    * - VSS
      - sg13g2_IOPadVss
      - 5
+     - 0 V
      - Beside each VDD pad
    * - IOVDD
      - sg13g2_IOPadIOVdd
      - 4
+     - 3.3 V
      - Two on the east, one among the south outputs, one on the west
    * - IOVSS
      - sg13g2_IOPadIOVss
      - 4
+     - 0 V
      - Beside each IOVDD pad
+
+The core supply is timed at 1.08 V and 1.32 V and the IO supply at 3.0 V and
+3.6 V (the PDK's slow and fast IO libraries).
 
 1.1 Pin Timing
 --------------
 
-The pin timing below is what the chip is constrained and signed off to. Delays
-are external, measured at the pads from the rising edge of the reference
-clock.
+The pin timing below is what the chip is constrained and signed off to in
+func and bist mode. Delays are external, measured at the pads from the rising
+edge of the reference clock unless the table names the falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +225,7 @@ clock.
      - 0 to 4.5
      - 10 pF
    * - spi_cs_n, spi_mosi
-     - clk_spi
+     - clk_spi falling
      - 0 to 20
      -
      -
@@ -226,8 +237,18 @@ clock.
 
 The input bus is sampled on the rising edge of clk_vin and may change from
 1.0 ns to 6.5 ns after it. The output bus changes after the rising edge of
-clk_vout and settles within 5.5 ns. Pixel buses are described in
-specification sections 8.1 and 9.
+clk_vout and settles within 5.5 ns. A mode 0 master changes spi_cs_n and
+spi_mosi on the falling clk_spi edge, and they must settle within 20 ns of
+it. spi_miso changes after the rising clk_spi edge and settles within 30 ns.
+Pixel buses are described in specification sections 8.1 and 9.
+
+rst_n asserts asynchronously, and the path from its pad to every register
+that it releases is held within 10 ns. test_mode is static and changes only
+while rst_n is low.
+
+In shift mode every pin is timed against clk_core at 40 ns. vin_*, spi_cs_n,
+spi_mosi and scan_en may change from 1.0 ns to 10.0 ns after its rising edge,
+and vout_* and spi_miso are valid from 10 ns before the next rising edge.
 
 
 2. SPI Frames
@@ -329,12 +350,13 @@ frame-enable flag. It clears the bit counter only while spi_cs_n is high. A
 frame is accepted when its first clk_spi edge comes after rst_n rose, with the
 bit counter cleared. The rest of a frame that rst_n cut is ignored until
 spi_cs_n rises, and spi_miso stays 0. The delay from rst_n to the first frame
-and the time spi_cs_n stays high between frames are given in specification
-section 3.3.
+and the time spi_cs_n stays high between frames are given in section 5.2.
 
-In shift mode spi_cs_n clears the frame logic only while rst_n is low, so
-that a shifted pattern cannot clear the SPI flops. Only the first frame after a
-reset is therefore decoded in shift mode.
+In shift mode the SPI logic runs on clk_core, and spi_cs_n clears it only
+while rst_n is low, so that a shifted pattern cannot clear the SPI flops. The
+one frame decoded in shift mode is therefore a frame whose spi_cs_n is low
+when rst_n rises. It takes one bit on each rising clk_core edge from the
+release and does not end until the next reset.
 
 A write frame that ends before edge 24 writes nothing. A burst that ends
 inside a word writes the complete words before it. A read frame that ends
@@ -348,9 +370,12 @@ early returns nothing and changes nothing.
 ----------------
 
 Registers are 16 bits wide at 7-bit addresses. Unlisted addresses and
-unlisted bits read 0 and ignore writes. CLS_THRESH resets to 0x3044 and
-CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
-(write 1 to clear) or WS (write 1 to start, reads 0).
+unlisted bits read 0 and ignore writes, and writes to RO fields are ignored.
+CLS_THRESH resets to 0x3044 and CLS_REGION to 0x08A3. Access is RW (read and
+write), RO (read only), W1C (write 1 to clear) or WS (write 1 to start, reads
+0). Fields marked "only in func mode" are stored and read back in every mode
+but act only while test_mode is 00 or 11. Reset values are those after rst_n,
+and section 5.1 gives which fields a soft reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +651,7 @@ CLS_REGION to 0x08A3. Access is RW (read and write), RO (read only), W1C
      - IN_PERIOD
      - Measured P, core cycles, saturating
      - 15:0
-     - 0
+     - 0xFFFF
      - RO
      -
    * - 0x32
@@ -644,12 +669,14 @@ Registers marked input frame start are copied to their shadows at the end of
 the core cycle in which the frame's first pixel leaves the FIFO, and the whole
 input frame and the output frame locked to it use the copies. Registers marked
 output frame start are copied at the start of the vertical sync, in locked
-mode and in free run. Registers marked at once act from the core cycle after
+mode and in free run, and in every core cycle while the data path is in reset
+(rst_n or SOFT_RST_DP). Registers marked at once act from the core cycle after
 the write reaches the core, except the soft resets, whose delays are given in
-specification section 2. A write that reaches the core in the same cycle as a
-shadow load takes effect at the next frame start. Reads return the programmed
-value of a register, not its shadow copy. A CTRL write with BIST_START at 1
-also writes bits 3 to 0.
+specification section 2. The shadow copies are cleared by rst_n only, so they
+keep their values through both soft resets. A write that reaches the core in
+the same cycle as a shadow load takes effect at the next frame start. Reads
+return the programmed value of a register, not its shadow copy. A CTRL write
+with BIST_START at 1 also writes bits 3 to 0.
 
 3.3 Coefficient Access
 ----------------------
@@ -665,8 +692,8 @@ into its SRAM in the first core cycle that reads no coefficient for an output
 pixel and is not inside a BIST run, so outside active scaled output it is
 written in the next cycle. COEF_PENDING then clears. A COEF_DATA3 write that
 finds COEF_PENDING at 1, also in the cycle in which the queued word goes into
-its SRAM, or that arrives while SOFT_RST_DP is set, is discarded and sets
-COEF_DROP.
+its SRAM, or that arrives while SOFT_RST_DP is in effect (set in func mode),
+is discarded and sets COEF_DROP.
 
 Software writes a word only when COEF_PENDING is 0. With SCALER_EN at 0 the
 queue empties one core cycle after each write, so a burst at 20 MHz never
@@ -717,6 +744,8 @@ A set event and a write-1 clear in the same core cycle leave the bit set.
 
 The measured registers are cleared by rst_n and SOFT_RST_DP. IN_ACTIVE and
 IN_LINES then read 0 and IN_PERIOD reads 65,535 until they are measured again.
+The first line start after the 50 ms input time-out also sets IN_PERIOD to
+65,535.
 An unmeasured period passes the overwrite rule, so the first lines after a
 reset are guarded by the reader's own check alone. IN_ACTIVE is taken when the last pixel (column
 W - 1) of a line is written, so lines shorter than IN_WIDTH leave it
@@ -762,11 +791,200 @@ mode. BIST_START is ignored in bist mode and while RUNNING is 1. A run takes
 DONE and vout_hs shows FAIL.
 
 
-5. Colliding Requests and Special Cases
+5. Resets
+=========
+
+The chip has one reset pin, rst_n, and three resets that act on one domain
+alone: the soft resets SOFT_RST_VIN and SOFT_RST_DP in CTRL, and spi_cs_n high
+for the SPI shift logic. Registers clear asynchronously, and each domain
+leaves reset through its own synchronizer. No reset clears the SRAM contents.
+The minimum lengths below are derived in specification section 3.3.
+
+5.1 What Each Reset Clears
+--------------------------
+
+The table lists what each reset clears and what it leaves unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - Reset
+     - Clears
+     - Leaves unchanged
+   * - rst_n low
+     - Every register: the registers of section 3.1 to their reset values,
+       their shadow copies, STATUS, BIST_STATUS, the coefficient queue, the
+       SPI holding register, request toggles, shift registers and
+       frame-enable flag, the FIFO pointers, the clk_vin domain and the data
+       path. The SPI bit counter clears only while spi_cs_n is high.
+     - SRAM contents
+   * - SOFT_RST_VIN (CTRL bit 2)
+     - Input capture and the FIFO write side, except the Gray write pointer,
+       the overflow toggle and the synchronizer of the read pointer
+     - Everything else
+   * - SOFT_RST_DP (CTRL bit 3)
+     - The FIFO read side except its read pointer and the synchronizers of
+       the write pointer and the overflow toggle, the writer, classifier,
+       scheduler with IN_ACTIVE, IN_PERIOD and IN_LINES, scale_dda, reader,
+       the line memory's forwarding registers, class decision, filters and
+       the timing generator with LOCKED and the output registers
+     - Registers of section 3.1 and their shadow copies, STATUS bits 0 to 4,
+       the coefficient queue, BIST, SPI, the FIFO pointers and the clk_vin
+       domain
+   * - spi_cs_n high
+     - SPI bit counter, both shift registers, the read flag and the burst
+       address
+     - SPI holding register and request toggle
+
+The soft resets act only in func mode, and spi_cs_n clears the SPI logic only
+in func and bist mode. In shift mode the reset synchronizers pass rst_n
+straight through, and only rst_n resets anything.
+
+5.2 Minimum Lengths and Release
+-------------------------------
+
+The minimum length of each reset and the clock edges at which each domain
+leaves it are given below. "CTRL written" is the clk_core edge at which CTRL
+takes the new value, the third or fourth after the SPI edge that ends the
+word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Reset
+     - Minimum
+     - Entry and release
+   * - rst_n low
+     - 200 ns
+     - Entry is asynchronous, and no clock needs to run during the reset.
+       Registers, SPI request logic and BIST leave reset at the second
+       clk_core edge after rst_n rises, the data path at the third, and the
+       clk_vin domain at the second clk_vin edge. A stopped clk_vin domain
+       stays in reset until then. The SPI logic takes the pin without a
+       synchronizer.
+   * - rst_n high to the first spi_cs_n fall
+     - 100 ns
+     - No clk_spi edge may come in this time.
+   * - SOFT_RST_VIN set
+     - 200 ns
+     - The clk_vin domain enters and leaves the reset at the second or third
+       clk_vin edge after CTRL written. With clk_vin stopped it does not see
+       the reset.
+   * - SOFT_RST_DP set
+     - 200 ns
+     - The data path enters and leaves the reset at the first clk_core edge
+       after CTRL written.
+   * - spi_cs_n high
+     - 50 ns
+     - Asynchronous
+
+Setting and clearing a soft reset takes two SPI frames of at least 24 clk_spi
+periods each (1.2 us at 20 MHz), so its minimum length is always met.
+
+5.3 Ports During Reset
+----------------------
+
+The table gives what each port does while one reset is active. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Port
+     - rst_n low
+     - SOFT_RST_VIN
+     - SOFT_RST_DP
+     - spi_cs_n high
+   * - vin_*
+     - Ignored
+     - Ignored until the first input frame start after the write side sees
+       the read side ready again
+     - Ignored from when the write side sees the reset until the first input
+       frame start after it sees the read side ready again
+     - Unaffected
+   * - vout_r, vout_g, vout_b, vout_de, vout_hs, vout_vs
+     - All 0
+     - Output continues. Lines whose window closes are black and set
+       STATUS.MISSED. Free run 50 ms after the last input line start.
+     - All 0
+     - Unaffected
+   * - clk_vout
+     - Toggles with clk_core
+     - Toggles
+     - Toggles
+     - Unaffected
+   * - spi_*
+     - Frames ignored, spi_miso 0. A frame cut by the reset stays ignored
+       until spi_cs_n rises.
+     - Normal
+     - Normal, except that COEF_DATA3 writes are discarded and set
+       COEF_DROP
+     - spi_miso 0, frame logic cleared
+   * - test_mode, scan_en
+     - Static
+     - Static
+     - Static
+     - Static
+
+In bist mode vout_de and vout_hs show DONE and FAIL, which rst_n clears. In
+shift mode vout_r carries the scan chain outputs.
+
+5.4 First Access After Reset
+----------------------------
+
+The table gives the first access that each port accepts after a reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - SPI
+     - Input bus
+     - Output bus
+   * - rst_n
+     - The first frame whose spi_cs_n falls 100 ns or more after rst_n
+       rises. A read in it returns the reset value.
+     - The frame-start entry of the first input frame whose vin_vs rising
+       edge the capture registers see after the release, once the write side
+       sees the read side ready. That takes at most six clk_vin periods and
+       four clk_core periods after rst_n rises. A vin_vs already high at the
+       release counts as a rising edge.
+     - A free-run frame with the reset values of the panel timing starts at
+       the release with its vertical sync. The output locks at the first
+       input frame start that the writer receives with SCALER_EN set.
+   * - SOFT_RST_VIN
+     - Unaffected
+     - As after rst_n, counted from the release of the clk_vin domain
+     - Unaffected. Lines that need input lost in the reset miss their
+       windows until the next input frame start.
+   * - SOFT_RST_DP
+     - Unaffected. The first COEF_DATA3 write accepted is the first that
+       reaches the core after CTRL written.
+     - The read side discards entries until a frame start written after the
+       release, and the write side resumes at the first input frame start
+       after it sees the read side ready.
+     - A free-run frame with the programmed panel timing starts at the
+       release with its vertical sync, and locks as after rst_n.
+   * - spi_cs_n high
+     - The first rising clk_spi edge of the next frame takes its command bit.
+     - Unaffected
+     - Unaffected
+
+
+6. Colliding Requests and Special Cases
 =======================================
 
+6.1 Colliding Requests
+----------------------
+
 The table gives the outcome wherever two requests can meet on one address or
-resource, and for the cases outside normal operation.
+resource. Requests that the table does not name are independent, and their
+order is free. An SPI access and the video traffic, for example, meet only at
+the points listed here.
 
 .. list-table::
    :header-rows: 1
@@ -783,16 +1001,27 @@ resource, and for the cases outside normal operation.
      - Discarded, COEF_DROP set, COEF_ADDR incremented, also in the cycle in
        which the queued word goes into its SRAM. The queued word is still
        written.
-   * - COEF_DATA3 write while SOFT_RST_DP is set
+   * - COEF_DATA3 write while SOFT_RST_DP is in effect
      - Discarded, COEF_DROP set, COEF_ADDR incremented.
-   * - Coefficient write queued when SOFT_RST_DP is set
+   * - Coefficient word queued when SOFT_RST_DP is set
      - The queue and COEF_PENDING are cleared by rst_n only, so the queued
        word is written during the soft reset, in the next core cycle.
-   * - Coefficient write queued during a BIST run
-     - The word stays queued while the SRAM enables are held for the run and
-       is written after it.
    * - COEF_ADDR written while a word is queued
      - The queued word keeps the address it was queued with.
+   * - Register write in the cycle of its shadow load
+     - The shadow takes the old value, and the new one acts from the next
+       frame start (section 3.2).
+   * - Two writes to one shadowed register before a frame start
+     - The last value written before the load is used.
+   * - Register read in the cycle of a hardware update
+     - The read returns the value before the update (STATUS, BIST_STATUS,
+       IN_ACTIVE, IN_PERIOD, IN_LINES).
+   * - Set event and write-1 clear of a STATUS bit in one cycle
+     - The bit stays set.
+   * - Two SPI words in succession
+     - Each word stays in the holding register for 16 clk_spi periods, and
+       the core takes it within four clk_core edges, so words are taken in
+       order and none is lost. clk_core must run during SPI frames.
    * - Both line-memory ports on one word
      - Port A has priority, and port B's enable is dropped for that cycle.
        When port A reads that word, its read data are returned on port B's
@@ -806,19 +1035,25 @@ resource, and for the cases outside normal operation.
        bit 0 inverted when port A is enabled on that word. A needed port-B
        read that meets port A leaves port B idle for that cycle. The
        coefficient SRAMs read at the address of the write queue.
-   * - SPI access while rst_n is low
-     - Ignored. spi_miso stays 0, and the rest of a frame that was in
-       progress is ignored until spi_cs_n rises.
-   * - SPI access during SOFT_RST_VIN
-     - Normal.
-   * - SPI access during SOFT_RST_DP
-     - Normal, except that COEF_DATA3 writes are discarded. IN_ACTIVE,
-       IN_LINES and LOCKED read 0 and IN_PERIOD 65,535 until measured again
-       after the reset.
-   * - SPI access in the first frame after a reset
-     - After rst_n, a frame that starts after the delay of specification
-       section 3.3 is accepted. After a soft reset, the next frame is
-       accepted as usual.
+   * - FIFO full
+     - The write side judges full from its synchronized copy of the read
+       pointer, which lags by two to three clk_vin edges. An entry offered
+       while it sees the FIFO full is dropped and sets FIFO_OVF. With clk_vin
+       no faster than clk_core the FIFO does not fill, because the core reads
+       an entry in each cycle that has one. After a soft reset no entry is
+       offered, and none counts as dropped, until the write side takes its
+       first frame start.
+   * - FIFO empty
+     - The writer waits. Output is affected only if the writer falls behind
+       the reader (section 6.2).
+   * - FIFO full and empty at once
+     - Each side acts on its own view, in which the other side's pointer
+       lags. The write side can drop an entry with FIFO_OVF while the read
+       side, having read every entry, waits on an empty FIFO. No entry is
+       read twice or out of order.
+   * - rst_n during an SPI write frame
+     - Words taken before the reset are cleared with the registers, and the
+       rest of the frame is ignored until spi_cs_n rises.
    * - rst_n during an SPI read frame
      - The frame is ignored from the reset to its end, nothing is written,
        and spi_miso stays 0. The remaining turnaround and data edges cannot
@@ -833,16 +1068,44 @@ resource, and for the cases outside normal operation.
        with FRAME_ABORT.
    * - Soft reset during an SPI transfer
      - No effect on the transfer. reg_file and the SPI logic are not reset.
-   * - Soft reset bit crossing into clk_vin
-     - The clk_vin domain enters and leaves SOFT_RST_VIN two to three clk_vin
-       edges after the CTRL write reaches the core.
-   * - FIFO full
-     - The entry is dropped and FIFO_OVF is set. With clk_vin no faster than
-       clk_core the FIFO does not fill, because the core reads an entry in
-       each cycle that has one.
-   * - FIFO empty
-     - The writer waits. Output is affected only if the writer falls behind
-       the reader (next row).
+   * - Both soft resets at once
+     - Each domain is reset as by its soft reset alone. The write side takes
+       its first entry at the first input frame start after it sees the read
+       side ready, and the read side discards entries until that frame
+       start.
+   * - rst_n while a soft reset bit is set
+     - rst_n clears CTRL, so both soft resets end with rst_n.
+   * - Soft reset bit written in shift or bist mode
+     - Stored and read back, with no effect.
+   * - Soft reset during a BIST run
+     - No effect on the run, because neither soft reset clears ``mbist``.
+   * - rst_n during a BIST run
+     - The run stops and BIST_STATUS clears. The SRAM contents are not
+       specified.
+   * - Functional SRAM access during a BIST run
+     - ``mem_hold`` blocks every functional enable of the ten SRAMs, STRESS
+       included, from cycle 1 of the run until cycle 20,490 (specification
+       section 11.3). Writes of the writer are lost, and output pixels are
+       not specified. A queued coefficient word is written after the run.
+       The run leaves all ones in every SRAM, so coefficients must be
+       written again.
+   * - BIST_EN change
+     - Only inside a BIST run. Functional SRAM enables are held from two
+       cycles before the change to two cycles after it.
+   * - BIST_START during a run or in bist mode
+     - Ignored.
+
+6.2 Special Cases
+-----------------
+
+The table gives the outcome of the cases outside normal operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
    * - Missed line window
      - The line is output black with vout_de high and MISSED is set. The
        next line is scheduled by its window. Black pixels do not count as
@@ -880,12 +1143,3 @@ resource, and for the cases outside normal operation.
      - An active line in progress is finished first, and in blanking the
        change is at once. A free-run frame then starts with its vertical
        sync.
-   * - BIST_EN change
-     - Only inside a BIST run. Functional SRAM enables are held from two
-       cycles before the change to two cycles after it. If SCALER_EN is set
-       during a run, output timing continues and the pixel values are not
-       specified.
-   * - Two writes to one shadowed register before a frame start
-     - The last value written before the load is used.
-   * - Set event and write-1 clear of a STATUS bit in one cycle
-     - The bit stays set.

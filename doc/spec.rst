@@ -20,11 +20,16 @@ smooth kernel for the 4-tap vertical and H_TAPS-tap horizontal polyphase
 filters, whose coefficients come from two single-port SRAMs. An SPI slave holds
 the registers. The output is frame-locked to the input without a frame buffer.
 
-The chip is one flat level, ``admiral``, with its pad ring, ten SRAMs and about
-31,000 standard cells. H_TAPS is 4 and may be set from 3 to 6 after the first
-synthesis to bring the cell count nearest 31,000. Throughput does not depend on
-it. The ports and registers are specified in the Admiral-SCL Interface
-Specification.
+The chip is one flat level, ``admiral``, with its pad ring, ten SRAMs and
+34,866 standard cells at H_TAPS = 3 (synthesis of run 06 of the run records).
+The customer's estimate is about 31,000 cells, with H_TAPS planned at 4 and
+accepted from 3 to 6. The plan took about 250 cells for an 8-bit by 10-bit
+product and its share of the tap sum, and the first synthesis (run 01) found
+about 360, because the library has no full-adder cell and each full adder
+takes four to five cells. That synthesis counted 42,169 cells at H_TAPS = 4 and
+35,609 at 3, so H_TAPS is 3, the accepted value nearest the estimate.
+Throughput does not depend on it. The ports and registers are specified in the
+Admiral-SCL Interface Specification.
 
 
 2. Units and Pipeline
@@ -115,7 +120,7 @@ class depends on its left neighbor's. Both filters carry the output sideband
 one fixed latency from the timing generator.
 
 The pipeline latencies are listed below in clk_core cycles unless another
-clock is named. PROLOGUE is ceil(H_TAPS / 2), which is 2 at H_TAPS = 4.
+clock is named. PROLOGUE is ceil(H_TAPS / 2), which is 2 at H_TAPS = 3.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +269,7 @@ time never reach the writer. After either soft reset the write side takes no
 entry until it sees the read side ready, and then starts with a frame-start
 entry. The read side also discards entries until a frame-start entry, so the
 writer never receives part of a frame. Coefficient writes around SOFT_RST_DP
-are given in the Admiral-SCL Interface Specification, section 5.
+are given in the Admiral-SCL Interface Specification, section 6.1.
 
 3.3 Minimum Reset Lengths
 -------------------------
@@ -303,84 +308,25 @@ domain. The table lists what each reset must clear and the time it takes.
        (asynchronous)
      - Flop minimum pulse width (0.28 ns) and pad delay
 
-The specified minimum lengths follow.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
-
-   * - Reset
-     - Minimum
-     - Note
-   * - rst_n low
-     - 200 ns
-     - Four periods of clk_vin at 20 MHz, twice the need, so that a reset
-       starting in any phase of clk_vin has a full period to spare. Clocks
-       need not run during the reset. A stopped clk_vin domain stays in reset
-       until two clk_vin edges after rst_n rises.
-   * - rst_n high to first spi_cs_n fall
-     - 100 ns
-     - The clk_spi registers take rst_n without a synchronizer, so no
-       clk_spi edge may come near its rise. 100 ns is also two clk_vin
-       periods at 20 MHz, the slowest synchronizer release.
-   * - SOFT_RST_VIN, SOFT_RST_DP set
-     - 200 ns
-     - Always met, because set and clear are separate SPI frames of at
-       least 24 clk_spi periods (1.2 us at 20 MHz). With clk_vin stopped the
-       write side does not see the reset, and the read side's resynchronization
-       on release still applies.
-   * - spi_cs_n high
-     - 50 ns
-     - One clk_spi period between frames
+The minimum lengths specified in the Admiral-SCL Interface Specification,
+section 5.2, follow from this table. rst_n is held for four clk_vin periods at
+20 MHz, twice the need, so that a reset starting in any phase of clk_vin has a
+full period to spare. The clk_spi registers take rst_n without a
+synchronizer, so no clk_spi edge may come near its rise, and the delay to the
+first SPI frame is two clk_vin periods at 20 MHz, the slowest synchronizer
+release. A soft reset is set and cleared by separate SPI frames of at least
+24 clk_spi periods (1.2 us at 20 MHz), far longer than its four clk_vin
+periods. With clk_vin stopped the write side does not see a soft reset, and
+the read side's resynchronization on release still applies. spi_cs_n stays
+high for one clk_spi period between frames.
 
 3.4 Ports During Reset
 ----------------------
 
-The table gives what each port does while one reset is active. No port accepts
-a transfer while the logic behind it is in reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Port
-     - rst_n low
-     - SOFT_RST_VIN
-     - SOFT_RST_DP
-     - spi_cs_n high
-   * - vin_*
-     - Ignored
-     - Ignored until the first input frame start after the write side sees
-       the read side ready again
-     - Ignored from when the write side sees the reset until the first input
-       frame start after it sees the read side ready again
-     - Unaffected
-   * - vout_r, vout_g, vout_b, vout_de, vout_hs, vout_vs
-     - All 0
-     - Output continues. Lines whose window closes are black and set
-       STATUS.MISSED. Free run 50 ms after the last input line start.
-     - All 0. After release the generator starts in free run and locks as
-       given in section 9.
-     - Unaffected
-   * - clk_vout
-     - Toggles
-     - Toggles
-     - Toggles
-     - Unaffected
-   * - spi_*
-     - Frames ignored, spi_miso 0. A frame cut by the reset stays ignored
-       until spi_cs_n rises.
-     - Normal
-     - Normal, except that COEF_DATA3 writes are discarded
-     - spi_miso 0, frame logic cleared
-   * - test_mode, scan_en
-     - Static
-     - Static
-     - Static
-     - Static
-
-test_mode may change only while rst_n is low. In bist mode vout_de and vout_hs
-show BIST done and fail, which are 0 in reset.
+What each port does while a reset is active, and the first access that it
+accepts after the reset, are specified in the Admiral-SCL Interface
+Specification, sections 5.3 and 5.4. No port accepts a transfer while the
+logic behind it is in reset.
 
 3.5 Modes
 ---------
@@ -497,6 +443,40 @@ with a latency under 0.95 ns at the fast corner (section 6). clk_spi enters at
 the north with a small tree beside the SPI pads. The shift-mode clock
 multiplexers sit at the roots of the clk_vin and clk_spi trees, and the clock
 gates of section 11.2 at the roots of the register groups they enable.
+
+4.4 Metal Fill
+--------------
+
+The GDS is filled after the seal ring and the Activ and GatPoly fill, in two
+steps. The PDK's metal fill script runs first. The project's own fill
+(``flow/fill_metal.py``) then adds Metal1 to Metal5 fill in the gaps that the
+PDK's fill leaves, because some 800 um density windows stay short after it.
+The die is divided into tiles of 200 um, and the density windows of 800 um are
+stepped by 400 um as the rule's are. In every window under 30% on a layer,
+each tile under 30% gets fill, which leaves a margin over the rule's 25%, and
+the script fails if a window stays under 25%.
+
+The fill rules are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Fill rectangles, tried in this order
+     - 1 x 4, 4 x 1, 2 x 2 and 1 x 1 um (sides of 1 to 5 um allowed)
+   * - Keep-out from drawn signal and supply metal, pins and slits
+     - 0.42 um
+   * - Space between fill shapes, the PDK's fill included
+     - 0.6 um
+   * - Keep-out from TRANS
+     - 1.0 um
+   * - Not filled
+     - Pad cells, bond pads, SRAMs and the seal ring
+
+The fill exists in the GDS only. Timing is extracted from the routed database,
+so the extraction does not see the fill and its coupling capacitance.
 
 
 5. Power Grid and IR Budget
@@ -1097,7 +1077,7 @@ blanking are 0 as well.
 The power virus sets the grid load. It runs for less than 40,000 core cycles
 with STRESS set, at the virus timing of section 7.2. STRESS enables every
 port of every SRAM in every cycle, with a discarded read wherever no access is
-needed (Admiral-SCL Interface Specification, section 5). Port B of a line
+needed (Admiral-SCL Interface Specification, section 6.1). Port B of a line
 SRAM is idle only in a cycle in which a needed read meets port A on one word.
 The input is a one-pixel checkerboard that inverts every pixel bit from pixel
 to pixel and from line to line (pixel (x, n) is 0x5A3CC3 when x + n is even
@@ -1126,8 +1106,14 @@ modes load the logic harder and are compared with it.
      - 1440x810 checkerboard at 100 MHz with STRESS (H_STEP = V_STEP = 0x399A)
      - Filter data changes in nine cycles of ten, input path busy 69%
 
-The project's power comparison shows the power maps of the virus and of
-busy1440, and IR drop is judged on both.
+The virus is not the busiest load. In the project's power comparison (run 07
+of the run records, on the layout of run 06), busy1440 draws 219.0 mW in total
+and 13.5 mW in the filters, against the virus's 183.1 mW and 8.5 mW. The grid
+is still judged on the virus, because 1.25 times its power, 228.9 mW, exceeds
+busy1440's total of 219.0 mW, and run 07 finds the IR drop of each workload at
+its own power within the limit (busy1440: VDD 0.674% and VSS 0.575%, against
+1.6%). The comparison also shows the power maps of the virus and of
+busy1440.
 
 
 11. Test

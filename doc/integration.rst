@@ -1,0 +1,318 @@
+..
+   ==========================================================================
+   integration.rst  Admiral-SCL integration notes
+   ==========================================================================
+
+=============================
+Admiral-SCL Integration Notes
+=============================
+
+Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
+``admiral`` with its own pad ring. It takes 24-bit RGB from a DVI receiver,
+drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
+programmed over SPI. Ports and registers are specified in the Admiral-SCL
+Interface Specification, and the position of every pad in the Admiral-SCL
+Pad Order. Figures below come from run 06 of the run records, the sign-off
+run on the layout of commit 82ae605 (RTL of commit e7c8e70), unless another
+run is named. The design is not signed off (section 7).
+
+
+1. Die and Pad Ring
+===================
+
+The die is square. Its size in run 06 is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Run 06
+   * - Die
+     - 3,046 x 3,046 um (9.28 mm2)
+   * - Core
+     - 2,335.7 x 2,332.3 um, utilization 53.6%
+   * - Pads
+     - 83: 65 signal pads and 18 supply pads
+   * - Pad cells
+     - 180 um deep, sg13g2_IOPadIn and sg13g2_IOPadOut30mA for signals
+   * - Bond pads
+     - 70 x 70 um, centers 105 um from the die edge, outside the pad cells
+   * - Bond pad pitch
+     - 92 um on the east side, 99 um west, 138 um north, 146 um south
+   * - Seal ring
+     - Within the outer 70 um of the die
+
+The input bus enters on the west side and wraps onto the north, and the output
+bus leaves on the east side and wraps onto the south. SPI and rst_n are on the
+north, clk_core and the test pins on the south. Bond pad centers, pad cells
+and supply pairs are listed in the Admiral-SCL Pad Order, which the
+pad-order generator (``make pad-order``) writes from the flow settings and the
+routed layout after checking the order against the specification's rules.
+Its positions are those of the layout of run 06. No package or bond diagram
+is part of the hand-off. vin_hs has a pad but is not
+used inside the chip.
+
+
+2. Supplies and Power
+=====================
+
+The core runs from VDD at 1.2 V through five VDD/VSS pad pairs, one near the
+middle of each side and a second on the north. The pad ring's output drivers
+run from IOVDD at 3.3 V through four IOVDD/IOVSS pairs, two on the east, one
+among the wrapped outputs on the south and one on the west, beside the
+drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
+1.32 V on VDD, with the IO supply at 3.0 V and 3.6 V.
+
+Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
+testbench on the routed netlist: the power virus (run 06) and the two busiest
+legal modes, full1600 and busy1440 (run 07). The pad cells are reported as one
+figure, not split between VDD and IOVDD, and the rest is drawn from VDD. IR
+drop is the static drop of each core rail at the workload's own power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 19 19
+
+   * - Workload
+     - Total (mW)
+     - Pad cells (mW)
+     - Cells and SRAMs (mW)
+     - IR drop VDD (%)
+     - IR drop VSS (%)
+   * - virus
+     - 183.1
+     - 71.0
+     - 112.1
+     - 0.601
+     - 0.515
+   * - full1600
+     - 137.4
+     - 70.8
+     - 66.6
+     - 0.371
+     - 0.323
+   * - busy1440
+     - 219.0
+     - 92.1
+     - 126.9
+     - 0.674
+     - 0.575
+
+The specification's limit is 1.6% of 1.2 V (19.2 mV) on each rail at the
+virus power, which is 2% at 1.25 times that power (228.9 mW). busy1440 draws
+more than the virus but less than 228.9 mW (section 7). The IR-drop analysis
+covers VDD and VSS of the core only. The IO supplies were not analysed.
+
+
+3. Clocks and Board Timing
+==========================
+
+The three input clocks are asynchronous to each other. clk_vout is clk_core
+forwarded to the panel through an output pad of the same type as the data,
+driven from the clock leaf of the output registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Frequency
+     - Source and use
+   * - clk_core
+     - 100 MHz, 25 MHz in shift mode
+     - Board oscillator. Core, registers and output pins.
+   * - clk_vin
+     - 20 MHz to 100 MHz
+     - DVI receiver, with the input bus
+   * - clk_spi
+     - 20 MHz or less
+     - Board controller, low when idle, runs only during frames
+   * - clk_vout
+     - As clk_core
+     - Output to the panel
+
+The board must keep the pin timing of the Admiral-SCL Interface
+Specification, section 1.1, which the chip is signed off to. In short:
+
+* The input bus may change from 1.0 ns to 6.5 ns after the rising clk_vin
+  edge at the pins, so the receiver's skew between clock and data, together
+  with the board's, must fall within that window.
+* The output bus changes after the rising clk_vout edge and is valid from
+  4.5 ns before the next rising edge into 10 pF on each pin. The panel's setup
+  time and the board's skew between clk_vout and data must fit in those
+  4.5 ns, and its hold time must be met at the clk_vout edge itself.
+* spi_cs_n and spi_mosi must settle within 20 ns of the falling clk_spi edge,
+  and spi_miso settles within 30 ns of the rising edge into 10 pF.
+
+At the slow corner clk_vin reaches the input registers 2.62 ns to 2.66 ns after
+its pad (section 7). The input bus still meets setup and hold at every corner
+in run 06.
+
+
+4. Resets
+=========
+
+rst_n is the only reset pin and asserts asynchronously. The register file
+holds two soft resets, and spi_cs_n high clears the SPI shift logic. What each
+reset clears, what the ports do meanwhile and the first access after it are
+specified in the Admiral-SCL Interface Specification, section 5. The lengths
+that the board and the software must keep are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Reset
+     - Minimum
+     - Clears
+   * - rst_n low
+     - 200 ns
+     - Every register and the SPI request logic. SRAM contents stay. The
+       first SPI frame may start 100 ns after rst_n rises.
+   * - SOFT_RST_VIN (CTRL bit 2)
+     - 200 ns
+     - Input capture and the FIFO write side
+   * - SOFT_RST_DP (CTRL bit 3)
+     - 200 ns
+     - The data path and the timing generator, not the registers
+   * - spi_cs_n high
+     - 50 ns
+     - SPI bit counter and shift registers
+
+No clock needs to run during rst_n. test_mode may change only while rst_n is
+low, and the soft resets act only in func mode.
+
+
+5. Test Modes
+=============
+
+test_mode selects the mode: 00 and 11 func, 01 shift, 10 bist. scan_en is
+held at 0 in func and bist mode.
+
+5.1 Scan
+--------
+
+Full scan covers every register except the SRAM contents, in 8 chains. Chain
+k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. In run 06 the chains
+hold 638 and 639 flops, within the specification's 10 flops of each other.
+
+For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
+every register, the clk_vin and clk_spi domains included. clk_vin and clk_spi
+are not used. scan_en at 1 shifts and at 0 captures. The tester drives the
+inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
+outputs 10 ns before the next one. The reset synchronizers pass rst_n
+straight through in shift mode, so rst_n must stay high while a pattern is
+shifted. The scan shift simulation of the run 06 netlist shifts all 8 chains
+in 3,195 cycles at 25 MHz.
+
+5.2 Memory BIST
+---------------
+
+The memory BIST runs March C- on all ten SRAMs at speed and leaves all ones in
+every SRAM. A run takes 20,490 clk_core cycles, 204.9 us at 100 MHz. It is
+started in one of two ways:
+
+* In bist mode, set test_mode to 10 while rst_n is low, hold rst_n low for at
+  least 200 ns, and release it with clk_core running at 100 MHz. The run
+  starts in the first cycle after the core reset ends. vout_de shows DONE and vout_hs shows FAIL,
+  and both hold until the next reset. The SPI port works as in func mode, so
+  BIST_STATUS can also be read.
+* In func mode, with SCALER_EN at 0, write CTRL.BIST_START and poll
+  BIST_STATUS until DONE is set.
+
+BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
+(Admiral-SCL Interface Specification, section 4.2). The coefficients must be
+written again after a run. In run 06 the BIST simulation of the final netlist
+ended with DONE set and FAIL at 0.
+
+
+6. Hand-off Views
+=================
+
+``make handoff`` writes the views below into ``build/handoff`` from the routed
+database and GDS of the build (``HANDOFF_DB`` and ``HANDOFF_GDS`` may name
+others), and then reads every view back: the GDS against the abstract's
+outline, the abstract against the timing models' pins, and the netlist with
+each mode's constraints and each corner's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - View
+     - Files
+     - Content and coverage
+   * - Layout
+     - ``admiral.gds``
+     - Routed chip with seal ring and fill
+   * - Abstract
+     - ``admiral.lef``
+     - Outline and bond pad pins (signals on Metal5, supplies on TopMetal2),
+       every used layer blocked over the die
+   * - Netlists
+     - ``admiral.v``, ``admiral_pg.v``
+     - Cells with signal pins, without fill, corner, filler and bond pad
+       cells. The second adds the supply connections and the supply pads.
+   * - Parasitics
+     - ``admiral_<corner>.spef``
+     - One extraction at the typical corner. The slow and fast corners scale
+       its capacitance by 1.12 and 0.88, as sign-off does.
+   * - Timing models
+     - ``admiral_<corner>.lib``
+     - Func mode at each corner. No model covers shift or bist mode.
+   * - Constraints
+     - ``admiral_func.sdc``, ``admiral_shift.sdc``, ``admiral_bist.sdc``
+     - Each mode's constraints as the timer reads them
+
+The corners are slow_1p08V_125C (1.08 V, 125 C), typ_1p20V_25C (1.2 V,
+25 C) and fast_1p32V_m40C (1.32 V, -40 C). Setup and hold are signed off at
+the slow and fast corners. The timing extraction does not see the metal fill
+(Admiral-SCL Specification, section 4.4).
+
+The hand-off also includes the Admiral-SCL Pad Order, the IR hot-spot list of
+run 06 in the run records, and the timing and IR-drop reports of the sign-off
+run.
+
+
+7. Open Items
+=============
+
+The design is not signed off. Apart from DRC, every check of the sign-off
+command passes on the layout of run 06. Its one other failure, the record
+check, named an open-items row that has since been removed. The items below
+remain open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure
+   * - Metal density
+     - 15 density windows of 800 um below 25% in the east half of the core in
+       run 06 (1 on Metal1, 4 on Metal2, 3 on Metal3, 2 on Metal4, 5 on
+       Metal5). The project's own metal fill was added after run 06, and no
+       sign-off run has checked it yet.
+   * - Cell count
+     - 34,866 cells at synthesis against the estimate of about 31,000, 12%
+       over (Admiral-SCL Specification, section 1)
+   * - Busiest load
+     - busy1440 draws 219.0 mW against the virus's 183.1 mW, and 13.5 mW in
+       the filters against 8.5 mW (run 07). IR drop of every workload is
+       within the limit (busy1440: VDD 0.674%, VSS 0.575%).
+   * - clk_vin insertion delay
+     - clk_vin reaches the input registers 2.62 ns to 2.66 ns after its pad
+       at the slow corner, pad included (1.10 ns to 1.12 ns at the fast),
+       against a tree under 1 ns. Setup and hold of the input bus are met.
+   * - Bench from a random start
+     - With random start values and seed 1 every bench run stops at 15 ns,
+       when the two-port SRAM model's check on B_BIST_EN fires before the
+       power-up reset. Seeds 2 to 4 and 7 pass, and the netlist simulations from a
+       random start pass.
+   * - Mutant in the line writer
+     - One sign-off mutant (a data select of the line writer's hold register)
+       survives the bench. 27 of 30 and 20 of 20 mutants are caught (commit
+       830b48b).
+
+The PDK's extra DRC rules were not run.
