@@ -615,7 +615,9 @@ and 5% OCV.
        = 0.43 ns short
      - About 0.45 ns of delay on each output between register and pad
    * - SPI input
-     - 50 - 20 - 0.3 = 29.7 ns for setup. The minimum input delay is 0 ns.
+     - A mode 0 master changes spi_cs_n and spi_mosi on the falling edge, and
+       the input delay counts from it, so 25 - 20 - 0.3 = 4.7 ns is left for
+       setup. The minimum input delay is 0 ns.
      - Hold repair on spi_mosi and spi_cs_n covers the clk_spi latency
    * - SPI output
      - spi_miso launched on the rising edge leaves 29.7 ns for 4.6 ns of
