@@ -457,3 +457,102 @@ model:
 # The bench cases, written again from the model
 vectors:
 	python3 model/vectors.py
+
+# ============================================================================
+# Hand-off reports: timing and IR drop of a sign-off run
+# ============================================================================
+
+# The sign-off run and the power comparison that the reports read; either
+# may point elsewhere, such as a kept run
+REPORT_RUN   ?= $(BUILD)/signoff/admiral
+REPORT_POWER ?= $(BUILD)/signoff/power
+REPORT_DIR   := $(BUILD)/reports
+REPORT_TIMER := openroad -no_splash -no_init -threads 1 -exit
+REPORT_LABEL ?=
+REPORT_COMMIT = $(shell git describe --always --dirty --abbrev=7)
+
+.PHONY: timing-report ir-report
+
+# A report is made again when the run folder changes
+$(REPORT_DIR)/run.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(abspath $(REPORT_RUN)) $(abspath $(REPORT_POWER)) $(REPORT_LABEL)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call report_session,SCRIPT,OUT_DIR,LOG,VARIABLES)
+define report_session
+@mkdir -p $(2)
+$(4) OUT_DIR=$(2) $(REPORT_TIMER) $(1) > $(2)/$(3) 2>&1 || (tail -20 $(2)/$(3); false)
+! grep -E '$(UNMATCHED_LAYOUT)|^\[ERROR' $(2)/$(3)
+endef
+
+# Timing: one session for each mode and corner, with that corner's SPEF
+TIMING_DIR    := $(REPORT_DIR)/timing
+TIMING_SCENES := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(TIMING_DIR)/timing_$(mode)_$(corner).tsv))
+
+signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+scene_spef     = $(REPORT_RUN)/parasitics/$(call signoff_corner,$(word 2,$(subst _, ,$(1)))).spef
+
+TIMING_INPUTS := $(REPORT_RUN)/layout/final.odb $(foreach corner,slow fast,$(call scene_spef,x_$(corner)))
+
+$(TIMING_SCENES): $(TIMING_DIR)/timing_%.tsv: $(TIMING_INPUTS) $(REPORT_DIR)/run.txt flow/timing_report.tcl flow/queries.tcl flow/scenes.tcl \
+  $(CONSTRAINTS)
+	$(call report_session,flow/timing_report.tcl,$(@D),timing_$*.log,$(call scene_of,$*) \
+	  RUN_DB=$(REPORT_RUN)/layout/final.odb SPEF=$(call scene_spef,$*))
+
+$(TIMING_DIR)/timing.rst: $(TIMING_SCENES) $(REPORT_DIR)/run.txt scripts/timing_report.py signoff/admiral.toml \
+  signoff/admiral.limits.toml
+	python3 scripts/timing_report.py --run $(REPORT_RUN) --commit $(REPORT_COMMIT) --command 'make timing-report' \
+	  $(if $(REPORT_LABEL),--label '$(REPORT_LABEL)') \
+	  --limits signoff/admiral.limits.toml --config signoff/admiral.toml --sdc $(CONSTRAINTS) \
+	  --scenes $(TIMING_SCENES) --output $@ --excerpt $(TIMING_DIR)/worst_paths.rst
+
+timing-report: $(TIMING_DIR)/timing.rst
+	cmp -s $< doc/timing.rst || cp $< doc/timing.rst
+
+# IR drop: the grid from the routed database, the drop from the run's IR
+# check and from each workload of the power comparison
+IR_REPORT_DIR := $(REPORT_DIR)/ir
+IR_CASES      := busy1440 full1600
+IR_INPUTS     := $(REPORT_RUN)/report.json $(foreach rail,VDD VSS,$(REPORT_RUN)/ir/$(rail).voltage.csv) \
+                 $(foreach case,$(IR_CASES),$(REPORT_POWER)/$(case)/report.json)
+
+$(IR_REPORT_DIR)/grid_shapes.tsv: $(REPORT_RUN)/layout/final.odb $(REPORT_DIR)/run.txt flow/grid_report.tcl
+	$(call report_session,flow/grid_report.tcl,$(@D),grid.log,RUN_DB=$(REPORT_RUN)/layout/final.odb)
+
+$(IR_REPORT_DIR)/ir_report.rst: $(IR_REPORT_DIR)/grid_shapes.tsv $(IR_INPUTS) scripts/ir_report.py signoff/admiral.limits.toml
+	python3 scripts/ir_report.py --run $(REPORT_RUN) --power $(REPORT_POWER) $(addprefix --case ,$(IR_CASES)) \
+	  --grid $< --limits signoff/admiral.limits.toml --commit $(REPORT_COMMIT) --command 'make ir-report' \
+	  $(if $(REPORT_LABEL),--label '$(REPORT_LABEL)') \
+	  --images $(IR_REPORT_DIR)/images --output $@
+
+ir-report: $(IR_REPORT_DIR)/ir_report.rst
+	@mkdir -p doc/images
+	for image in $(IR_REPORT_DIR)/images/*.png; do cmp -s $$image doc/images/$$(basename $$image) || cp $$image doc/images/; done
+	cmp -s $< doc/ir_report.rst || cp $< doc/ir_report.rst
+
+# Each report must fail on a bad input: the timer on a missing database, the
+# timing writer on a record that is not a number, and the IR writer on an IR
+# item that it cannot read
+REPORT_BAD := $(REPORT_DIR)/bad
+
+.PHONY: test-reports
+
+test-reports:
+	@mkdir -p $(REPORT_BAD)/run/ir
+	MODE=func CORNER=slow RUN_DB=$(REPORT_BAD)/missing.odb SPEF=$(REPORT_BAD)/missing.spef OUT_DIR=$(REPORT_BAD) \
+	  $(REPORT_TIMER) flow/timing_report.tcl > $(REPORT_BAD)/timer.log 2>&1; test $$? -ne 0
+	grep 'missing input' $(REPORT_BAD)/timer.log
+	printf 'scene\tfunc\tslow\tdb\tspef\nslack\tsetup\tmet\n' > $(REPORT_BAD)/timing_func_slow.tsv
+	python3 scripts/timing_report.py --run $(REPORT_BAD)/run --commit test --command test --limits signoff/admiral.limits.toml \
+	  --config signoff/admiral.toml --sdc $(CONSTRAINTS) --scenes $(REPORT_BAD)/timing_func_slow.tsv \
+	  --output $(REPORT_BAD)/timing.rst 2> $(REPORT_BAD)/timing.txt; test $$? -eq 2
+	grep "^ERROR .*not a number: 'met'" $(REPORT_BAD)/timing.txt
+	printf 'die\t0\t0\t100\t100\ncore\t10\t10\t90\t90\nnet\tVDD\tPOWER\nwire\tVDD\tTopMetal1\tSTRIPE\t20\t10\t26\t90\nvia\tVDD\tvia6\tTopMetal1\tTopMetal2\t3x3\t23\t50\n' \
+	  > $(REPORT_BAD)/grid_shapes.tsv
+	printf '{"checks": {"power": {"figures": {"power_mw": {"value": 1.0}}}, "ir": {"items": [{"name": "drop/VDD", "text": "low"}]}}}\n' \
+	  > $(REPORT_BAD)/run/report.json
+	python3 scripts/ir_report.py --run $(REPORT_BAD)/run --power $(REPORT_BAD) --grid $(REPORT_BAD)/grid_shapes.tsv \
+	  --limits signoff/admiral.limits.toml --commit test --command test --images $(REPORT_BAD)/images \
+	  --output $(REPORT_BAD)/ir_report.rst 2> $(REPORT_BAD)/ir.txt; test $$? -eq 2
+	grep '^ERROR .*unparsed ir item drop/VDD' $(REPORT_BAD)/ir.txt

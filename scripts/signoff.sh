@@ -72,6 +72,8 @@ step bist-sim         make BUILD="$BUILD" $SIMULATION bist-sim
 step timeout-sim      make BUILD="$BUILD" timeout-sim
 step ir-hotspots      make BUILD="$BUILD" ir-hotspots
 step power-compare    make BUILD="$BUILD" power-compare
+step timing-report    make BUILD="$BUILD" timing-report
+step ir-report        make BUILD="$BUILD" ir-report
 step pad-order        pad_order
 
 echo "$passed passed, $failed failed"

@@ -1,0 +1,513 @@
+#!/usr/bin/env python3
+# ============================================================================
+# timing_report.py  --  hand-off timing report of a sign-off run
+# ============================================================================
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+MODES = ("func", "shift", "bist")
+CORNERS = {"slow": "slow (1.08 V, 125 C)", "fast": "fast (1.32 V, -40 C)"}
+
+LOOP_PARTS = (
+    ("region", "Region hysteresis"),
+    ("class", "Class decision"),
+    ("address", "Coefficient SRAM address"),
+    ("coefficient", "Coefficient read"),
+)
+
+PORT_GROUPS = (
+    ("input_bus", "Input pixel bus", "vin_r[0]", "input"),
+    ("output_bus", "Output pixel bus", "vout_r[0]", "output"),
+    ("spi_input", "SPI inputs", "spi_mosi", "input"),
+    ("spi_output", "SPI output", "spi_miso", "output"),
+)
+
+CLOCKS = ("clk_core", "clk_vin", "clk_spi")
+
+EXCEPTION_COMMANDS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
+                      "set_clock_groups", "set_disable_timing")
+
+# Where each exception of the constraints is proven or asserted: the crossing
+# entries of the sign-off configuration, by the start of their register names,
+# and the simulations that exercise the crossing. An exception missing here
+# stops the report, so that a new one gets its proof named.
+PROOFS = {
+    ("rst_n", ""): (["rst_n"], ["tb/admiral_tb_resets.svh", "tests/netlist/reset_tb.sv"]),
+    ("clk_vin", "clk_core"): (["u_core.u_vin_fifo."], ["tb/admiral_tb_video.svh"]),
+    ("clk_core", "clk_vin"): (["u_core.u_vin_fifo.", "u_core.u_reg_file.ctrl_reg"],
+                              ["tb/admiral_tb_video.svh", "tb/admiral_tb_resets.svh"]),
+    ("clk_spi", "clk_core"): (["u_core.u_spi_slave.req_"], ["tb/admiral_tb_spi.svh"]),
+    ("clk_core", "clk_spi"): (["u_core.u_reg_file.rsp_"], ["tb/admiral_tb_spi.svh"]),
+}
+
+
+class InputError(Exception):
+    pass
+
+
+# ============================================================================
+# Scene records
+# ============================================================================
+
+class TimingPath:
+    def __init__(self, fields, where):
+        if len(fields) < 8:
+            raise InputError(f"{where}: a path needs rank, slack, start, end, clocks and kind: {fields}")
+        self.rank = int(fields[0])
+        self.slack = number(fields[1], where)
+        self.start, self.end = fields[2], fields[3]
+        self.launch, self.capture, self.kind = fields[4], fields[5], fields[6]
+        self.cells = fields[7].split() if len(fields) > 7 else []
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise InputError(f"{where}: not a number: {text!r}") from None
+
+
+def read_scene(path):
+    if not path.is_file():
+        raise InputError(f"{path}: missing")
+    scene = {"paths": {"setup": [], "hold": []}, "slack": {}, "worst": {}, "clocks": {}}
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{line_number}"
+        fields = line.split("\t")
+        kind, rest = fields[0], fields[1:]
+        if kind == "scene":
+            scene["mode"], scene["corner"], scene["db"], scene["spef"] = rest[:4]
+        elif kind == "slack":
+            scene["slack"][rest[0]] = number(rest[1], where)
+        elif kind in ("setup", "hold"):
+            scene["paths"][kind].append(TimingPath(rest, where))
+        elif kind.startswith(("loop_", "port_")):
+            scene["worst"][kind] = None if rest == ["none"] else TimingPath(rest, where)
+        elif kind == "clock":
+            if rest[2:] == ["none"]:
+                scene["clocks"][rest[0]] = None
+            elif len(rest) == 6:
+                scene["clocks"][rest[0]] = {"count": int(rest[1]), "min": number(rest[2], where), "min_pin": rest[3],
+                                            "max": number(rest[4], where), "max_pin": rest[5]}
+            else:
+                raise InputError(f"{where}: unparsed clock record: {line}")
+        else:
+            raise InputError(f"{where}: unknown record {kind!r}")
+    missing = [name for name in ("mode", "corner") if name not in scene]
+    missing += [f"slack {check}" for check in ("setup", "hold") if check not in scene["slack"]]
+    missing += [f"loop_{part}_{check}" for part, _ in LOOP_PARTS for check in ("setup", "hold")
+                if f"loop_{part}_{check}" not in scene["worst"]]
+    missing += [f"port_{group}_{check}" for group, *_ in PORT_GROUPS for check in ("setup", "hold")
+                if f"port_{group}_{check}" not in scene["worst"]]
+    if not scene["paths"]["setup"] or not scene["paths"]["hold"]:
+        missing.append("worst paths")
+    if missing:
+        raise InputError(f"{path}: no {', '.join(missing)}")
+    return scene
+
+
+# ============================================================================
+# Text helpers
+# ============================================================================
+
+def short_name(name):
+    """A layout name without the synthesis suffix of its register cell."""
+    return re.sub(r"\$_[A-Z0-9_]*_(?=/|$)", "", name)
+
+
+def literal(text):
+    return f"``{text}``" if text else ""
+
+
+def cell_list(cells, most=8):
+    """sg13g2_dlygate4sd3_1 four times in a row as dlygate4sd3_1 x4."""
+    groups = []
+    for cell in cells:
+        name = cell.removeprefix("sg13g2_")
+        if groups and groups[-1][0] == name:
+            groups[-1][1] += 1
+        else:
+            groups.append([name, 1])
+    words = [name if count == 1 else f"{name} x{count}" for name, count in groups]
+    if not words:
+        return "(direct)"
+    if len(words) > most:
+        words = words[:3] + ["..."] + words[-3:] + [f"({len(cells)} cells)"]
+    return " ".join(words)
+
+
+def slack(value):
+    return f"{value:+.3f}"
+
+
+def table(intro, header, rows, widths=None):
+    lines = [intro, "", ".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(map(str, widths)))
+    lines.append("")
+    for row in [header, *rows]:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def section(title, underline):
+    return [title, underline * len(title), ""]
+
+
+def check_name(path):
+    return {"max_delay": "max delay", "output": "output delay"}.get(path.kind, path.kind)
+
+
+# ============================================================================
+# Port budgets and exceptions
+# ============================================================================
+
+def port_budget(limits, sample, direction, mode):
+    """The locked limits' delay window and load of a port in one mode."""
+    for entry in limits.get("timing", {}).get("port", []):
+        if mode in entry.get("modes", []) and fnmatch.fnmatchcase(sample, entry["name"]):
+            window = entry.get(f"{direction}_ns")
+            if window is None:
+                continue
+            text = f"{direction} delay {window[0]:g} to {window[1]:g} ns"
+            if direction == "output" and "load_ff" in entry:
+                text += f", {entry['load_ff'] / 1000:g} pF"
+            return text
+    raise InputError(f"no {direction} budget for {sample} in mode {mode} in the locked limits")
+
+
+def mode_condition(condition):
+    """The modes for which an 'if' of the constraints holds."""
+    held = set()
+    for mode in MODES:
+        text = condition.replace("$mode", mode)
+        match = re.fullmatch(r'\s*(\w+)\s+(eq|ne)\s+"(\w+)"\s*', text)
+        inside = re.fullmatch(r"\s*(\w+)\s+in\s+\{([\w\s]+)\}\s*", text)
+        if match:
+            equal = match[1] == match[3]
+            if equal == (match[2] == "eq"):
+                held.add(mode)
+        elif inside:
+            if inside[1] in inside[2].split():
+                held.add(mode)
+        else:
+            raise InputError(f"unparsed mode condition: {condition}")
+    return held
+
+
+def read_exceptions(files):
+    """(file, line, command, modes, comment) of every timing exception."""
+    found = []
+    for path in map(Path, files):
+        if not path.is_file():
+            raise InputError(f"{path}: missing")
+        comment, stack = [], []
+        for line_number, raw in enumerate(path.read_text().splitlines(), 1):
+            line = raw.strip()
+            if not line:
+                comment = []
+                continue
+            if line.startswith("#"):
+                text = line.lstrip("#").strip()
+                if text and not text.startswith("="):
+                    comment.append(text)
+                continue
+            opened = re.match(r"if\s+\{(.*)\}\s*\{$", line)
+            if opened:
+                stack.append(mode_condition(opened[1]) if "$mode" in opened[1] else set(MODES))
+                continue
+            if line == "}":
+                if stack:
+                    stack.pop()
+                continue
+            if line.split()[0] in EXCEPTION_COMMANDS:
+                modes = set(MODES)
+                for held in stack:
+                    modes &= held
+                found.append((str(path), line_number, line, modes, " ".join(comment)))
+    return found
+
+
+def proof_of(command, crossings):
+    """The crossing entries and simulations behind one exception."""
+    source = re.search(r"-from\s+\[get_(?:ports|clocks)\s+(\w+)\]", command)
+    target = re.search(r"-to\s+\[get_(?:ports|clocks)\s+(\w+)\]", command)
+    key = (source[1] if source else "", target[1] if target else "")
+    if key not in PROOFS:
+        raise InputError(f"no proof is named for the exception: {command}")
+    prefixes, tests = PROOFS[key]
+    entries = [entry for entry in crossings
+               if any(name.startswith(prefix) for name in entry.get("from", []) for prefix in prefixes)]
+    if not entries:
+        raise InputError(f"no crossing entry of the sign-off configuration covers: {command}")
+    for test in tests:
+        if not Path(test).is_file():
+            raise InputError(f"{test}: missing, named as the test of: {command}")
+    schemes = sorted({entry["scheme"] for entry in entries})
+    names = sorted({name.rstrip("*") for entry in entries for name in entry["from"]})
+    plural = "entry" if len(entries) == 1 else "entries"
+    return (f"{len(entries)} crossing {plural} ({', '.join(schemes)}) from {', '.join(literal(name) for name in names)} "
+            f"in ``signoff/admiral.toml``, checked by the sign-off crossing check; "
+            f"exercised in {', '.join(literal(test) for test in tests)}")
+
+
+# ============================================================================
+# Report
+# ============================================================================
+
+def same_as(scenes, mode, other, select):
+    return all(select(scenes[(mode, corner)]) == select(scenes[(other, corner)]) for corner in CORNERS)
+
+
+def path_key(path):
+    return None if path is None else (path.slack, path.start, path.end)
+
+
+def write_report(args, scenes, limits, crossings, exceptions):
+    run = Path(args.run).resolve()
+    lines = [
+        ".. Generated by scripts/timing_report.py, do not edit",
+        f".. Command: {args.command}",
+        f".. Run folder: {run}",
+        f".. Commit: {args.commit}",
+        "",
+        "=========================",
+        "Admiral-SCL Timing Report",
+        "=========================",
+        "",
+    ]
+
+    # Design and scope
+    lines += section("1. Design and Analysis", "=")
+    lines += [
+        "Admiral-SCL is one flat level, ``admiral``, timed in three modes (func, shift and bist) at the",
+        "slow and the fast corner of the PDK. Every figure below was measured with OpenROAD on the routed",
+        f"database of sign-off {args.label or f'run ``{run}``'}, with that run's extracted parasitics of each corner,",
+        "one corner in each timer session, the mode's own constraints, propagated clocks and on-chip",
+        "variation from the constraints' derates. Slacks are in ns, and a negative slack is a violation.",
+        "",
+    ]
+
+    # Worst slack
+    lines += section("2. Worst Slack", "=")
+    rows = [[mode, CORNERS[corner].split()[0], slack(scenes[(mode, corner)]["slack"]["setup"]),
+             slack(scenes[(mode, corner)]["slack"]["hold"])] for mode in MODES for corner in CORNERS]
+    lines += table("The worst setup and hold slack of each mode and corner is given below.",
+                   ["Mode", "Corner", "Setup (ns)", "Hold (ns)"], rows, [20, 20, 30, 30])
+    worst_setup = min(scene["slack"]["setup"] for scene in scenes.values())
+    worst_hold = min(scene["slack"]["hold"] for scene in scenes.values())
+    verdict = "met" if worst_setup >= 0 and worst_hold >= 0 else "not met"
+    lines += [f"Setup and hold are {verdict} in every mode and corner (worst setup {slack(worst_setup)} ns,",
+              f"worst hold {slack(worst_hold)} ns).", ""]
+
+    # Worst paths
+    lines += section("3. Worst Paths", "=")
+    lines += [
+        "Each table lists the five worst setup and the five worst hold endpoints of one mode and corner.",
+        "The cells are those between the launching and the capturing register or port, in path order, with",
+        "repeats counted. A check named max delay is one of the exceptions of section 7.",
+        "",
+    ]
+    index = 0
+    paths_of = lambda scene: [path_key(path) for check in ("setup", "hold") for path in scene["paths"][check]]
+    for mode in MODES:
+        if mode != "func" and same_as(scenes, mode, "func", paths_of):
+            lines += [f"Mode {mode} gives the same worst paths and slack as func at both corners.", ""]
+            continue
+        for corner in CORNERS:
+            index += 1
+            scene = scenes[(mode, corner)]
+            lines += section(f"3.{index} {mode}, {CORNERS[corner]}", "-")
+            rows = []
+            for check in ("setup", "hold"):
+                for path in scene["paths"][check]:
+                    rows.append([check, path.rank, slack(path.slack), literal(short_name(path.start)),
+                                 literal(short_name(path.end)), check_name(path), cell_list(path.cells)])
+            lines += table(f"The worst paths of {mode} at the {corner} corner are listed below.",
+                           ["Check", "Rank", "Slack (ns)", "Start", "End", "Kind", "Cells"],
+                           rows, [7, 5, 8, 24, 24, 8, 24])
+
+    # Class loop
+    lines += section("4. Class Loop", "=")
+    lines += [
+        "The class loop closes in one core cycle: the left and region registers of",
+        "``u_core.u_class_decision`` give the class, which returns into them and drives the",
+        "coefficient SRAM address pins (``A_ADDR``) in the same cycle. The paths were found by query from",
+        "the clock pins of the class decision's registers to their data pins and to the address pins of",
+        "both coefficient SRAMs. The coefficient read from the SRAM clock to its register is listed with them.",
+        "",
+    ]
+    shown = ["func"] + [mode for mode in ("bist",)
+                        if not same_as(scenes, mode, "func",
+                                       lambda scene: [path_key(scene["worst"][f"loop_{part}_{check}"])
+                                                      for part, _ in LOOP_PARTS for check in ("setup", "hold")])]
+    rows = []
+    for mode in shown:
+        for corner in CORNERS:
+            scene = scenes[(mode, corner)]
+            for part, title in LOOP_PARTS:
+                setup = scene["worst"][f"loop_{part}_setup"]
+                hold = scene["worst"][f"loop_{part}_hold"]
+                if setup is None or hold is None:
+                    raise InputError(f"{mode} {corner}: no path for the class loop part {part}")
+                rows.append([title, mode, corner, slack(setup.slack), slack(hold.slack),
+                             literal(short_name(setup.start)), literal(short_name(setup.end)), cell_list(setup.cells)])
+    lines += table("The worst slack of each part of the loop is given below, with the worst setup path.",
+                   ["Part", "Mode", "Corner", "Setup (ns)", "Hold (ns)", "Setup start", "Setup end", "Cells"],
+                   rows, [14, 6, 6, 8, 8, 20, 20, 18])
+    if "bist" not in shown:
+        lines += ["Mode bist gives the same paths and slack as func. In shift the loop is timed at the shift "
+                  "period, and its slack is larger.", ""]
+
+    # Clocks
+    lines += section("5. Clocks", "=")
+    lines += [
+        "Insertion is the rising arrival at the clock pin of every register and SRAM of a clock, measured",
+        "from the clock's port without the OCV derates, so the clock pad is included. Skew is the spread",
+        "of those arrivals over the whole clock.",
+        "",
+    ]
+    rows = []
+    clock_modes = [mode for mode in MODES
+                   if mode == "func" or not same_as(scenes, mode, "func", lambda scene: scene["clocks"])]
+    for mode in clock_modes:
+        for corner in CORNERS:
+            clocks = scenes[(mode, corner)]["clocks"]
+            if "clk_core" not in clocks:
+                raise InputError(f"{mode} {corner}: no arrivals of clk_core")
+            for clock in CLOCKS:
+                figures = clocks.get(clock)
+                if figures is None:
+                    continue
+                rows.append([clock, mode, corner, figures["count"], f"{figures['min']:.3f}", f"{figures['max']:.3f}",
+                             f"{figures['max'] - figures['min']:.3f}", literal(short_name(figures["max_pin"]))])
+    lines += table("The insertion and skew of each clock are given below for each mode. In shift every register "
+                   "is on clk_core.",
+                   ["Clock", "Mode", "Corner", "Pins", "Min (ns)", "Max (ns)", "Skew (ns)", "Latest pin"],
+                   rows, [9, 6, 6, 6, 8, 8, 8, 30])
+    if "bist" not in clock_modes:
+        lines += ["Mode bist gives the same clock figures as func.", ""]
+    rows = []
+    for corner in CORNERS:
+        for mode in [mode for mode in clock_modes if mode != "shift"]:
+            clocks = scenes[(mode, corner)]["clocks"]
+            pad, launch = clocks.get("clk_vout_pad"), clocks.get("clk_vout_registers")
+            if pad is None or launch is None:
+                raise InputError(f"{mode} {corner}: no clk_vout pad or output register arrivals")
+            rows.append([mode, corner, f"{pad['max']:.3f}", launch["count"], f"{launch['min']:.3f}",
+                         f"{launch['max']:.3f}", f"{pad['max'] - launch['max']:.3f} to {pad['max'] - launch['min']:.3f}"])
+    lines += table("clk_vout is clk_core forwarded through its own output pad. Its arrival at the pad input is "
+                   "compared below with the clock arrival at the registers that launch the output bus.",
+                   ["Mode", "Corner", "Pad input (ns)", "Registers", "Min (ns)", "Max (ns)", "Pad after registers (ns)"],
+                   rows)
+
+    # Ports
+    lines += section("6. Port Timing", "=")
+    rows = []
+    port_modes = [mode for mode in MODES if mode == "func" or not same_as(
+        scenes, mode, "func", lambda scene: [path_key(path) for key, path in sorted(scene["worst"].items())
+                                             if key.startswith("port_")])]
+    for mode in port_modes:
+        for group, title, sample, direction in PORT_GROUPS:
+            budget = port_budget(limits, sample, direction, mode)
+            cells = []
+            for corner in CORNERS:
+                scene = scenes[(mode, corner)]
+                for check in ("setup", "hold"):
+                    path = scene["worst"][f"port_{group}_{check}"]
+                    cells.append(slack(path.slack) if path else "none")
+            worst = scenes[(mode, "slow")]["worst"][f"port_{group}_setup"]
+            rows.append([title, mode, budget, *cells, literal(short_name(worst.end if direction == "input" else worst.start))
+                         if worst else ""])
+    lines += table("The worst slack of each interface against its budget in the locked limits is given below. "
+                   "The budget is the port delay that the mode's constraints set against the interface's clock.",
+                   ["Interface", "Mode", "Budget", "Setup slow", "Hold slow", "Setup fast", "Hold fast",
+                    "Worst setup pin"], rows, [12, 6, 20, 8, 8, 8, 8, 22])
+    if "bist" not in port_modes:
+        lines += ["Mode bist gives the same port figures as func.", ""]
+
+    # Exceptions
+    lines += section("7. Timing Exceptions", "=")
+    rows = [[literal(command), ", ".join(mode for mode in MODES if mode in modes), comment or "(no comment)",
+             proof_of(command, crossings), f"``{file}``:{line}"]
+            for file, line, command, modes, comment in exceptions]
+    lines += table("Every timing exception of the constraints is listed below with the comment that gives its "
+                   "reason, quoted, and where the crossing behind it is proven.",
+                   ["Exception", "Modes", "Reason", "Proof", "Source"], rows, [24, 8, 26, 30, 12])
+    return "\n".join(lines) + "\n"
+
+
+def write_excerpt(args, scenes):
+    run = Path(args.run).resolve()
+    lines = [
+        ".. Generated by scripts/timing_report.py, do not edit",
+        f".. Command: {args.command}",
+        f".. Run folder: {run}",
+        f".. Commit: {args.commit}",
+        "",
+    ]
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in ("setup", "hold"):
+                for path in scenes[(mode, corner)]["paths"][check]:
+                    rows.append([mode, corner, check, path.rank, slack(path.slack), literal(short_name(path.start)),
+                                 literal(short_name(path.end))])
+    lines += table("The five worst setup and hold paths of each mode and corner are listed below.",
+                   ["Mode", "Corner", "Check", "Rank", "Slack (ns)", "Start", "End"], rows, [7, 7, 7, 5, 9, 32, 33])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the hand-off timing report from the timer's records.")
+    parser.add_argument("--run", required=True, help="sign-off run folder that the timer read")
+    parser.add_argument("--scenes", nargs="+", required=True, help="timing_MODE_CORNER.tsv of each session")
+    parser.add_argument("--limits", required=True, help="locked limits with the port budgets")
+    parser.add_argument("--config", required=True, help="sign-off configuration with the crossing entries")
+    parser.add_argument("--sdc", nargs="+", required=True, help="constraint files")
+    parser.add_argument("--label", help="name of the run in the text, the folder by default")
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--command", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--excerpt", help="reStructuredText excerpt of the worst paths for a run record")
+    args = parser.parse_args()
+
+    try:
+        scenes = {}
+        for file in map(Path, args.scenes):
+            scene = read_scene(file)
+            scenes[(scene["mode"], scene["corner"])] = scene
+        missing = [f"{mode}_{corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in scenes]
+        if missing:
+            raise InputError(f"no records of {', '.join(missing)}")
+        for path in (Path(args.limits), Path(args.config)):
+            if not path.is_file():
+                raise InputError(f"{path}: missing")
+        limits = tomllib.loads(Path(args.limits).read_text())
+        crossings = tomllib.loads(Path(args.config).read_text()).get("crossing", [])
+        exceptions = read_exceptions(args.sdc)
+        if not exceptions:
+            raise InputError("no timing exception found in the constraints")
+        text = write_report(args, scenes, limits, crossings, exceptions)
+    except (InputError, OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        print(f"ERROR {error}", file=sys.stderr)
+        sys.exit(2)
+
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(text)
+    if args.excerpt:
+        Path(args.excerpt).write_text(write_excerpt(args, scenes))
+    for mode in MODES:
+        for corner in CORNERS:
+            scene = scenes[(mode, corner)]
+            print(f"{mode:6s} {corner:5s} setup {slack(scene['slack']['setup'])} ns  hold {slack(scene['slack']['hold'])} ns")
+
+
+if __name__ == "__main__":
+    main()
