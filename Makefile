@@ -60,7 +60,7 @@ $(FLOORPLAN_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/floorplan.tcl flow/scan_swap.tcl scripts/floorplan_size.py $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(PLACE_DIR)/inputs.sha256: FORCE
-	$(call inputs_hash,flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call inputs_hash,flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/queries.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(CTS_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/clock_tree.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
@@ -152,6 +152,16 @@ $(ROUTE_DIR)/timing_%.txt: $(ROUTE_DIR)/route.odb flow/report_scene.tcl
 
 $(ECO_DIR)/timing_%.txt: $(ECO_DIR)/eco.odb flow/report_scene.tcl
 	$(call layout,flow/report_scene.tcl,$(ECO_DIR),report_$*.log,IN_DB=$< $(call scene_of,$*) PARASITICS=extraction)
+
+# Input bus after repair: slack and hold delay of each bit, and the clk_vin
+# insertion split into pad and tree, on the extraction of the timing report
+INPUT_BUS_REPORTS = $(foreach mode,func bist shift,$(foreach corner,slow fast,$(ECO_DIR)/input_bus_$(mode)_$(corner).txt))
+
+.PHONY: input-bus
+input-bus: $(INPUT_BUS_REPORTS)
+
+$(ECO_DIR)/input_bus_%.txt: $(ECO_DIR)/timing_%.txt flow/report_input_bus.tcl
+	$(call layout,flow/report_input_bus.tcl,$(ECO_DIR),input_bus_$*.log,IN_DB=$(ECO_DIR)/eco.odb $(call scene_of,$*) SPEF=$(ECO_DIR)/$*.spef)
 
 # MODE_CORNER of a report's name as the variables of its script
 scene_of = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
@@ -279,6 +289,38 @@ test-timeout-sim: $(TIMEOUT_FILES)
 	grep 'TIMEOUT FAIL' $(SIM_DIR)/timeout_gap.log
 
 # ============================================================================
+# Resets from random start states
+# ============================================================================
+
+# The testbench's reset run on the RTL from eight random starts
+SEED_DIR    := $(BUILD)/sim/seeds
+SEEDS       ?= 1 2 3 4 5 6 7 8
+BENCH_FILES := -I. $(CELL_MODELS) $(wildcard tb/models/RM_IHPSG13_*.v) $(RTL) tb/admiral_tb.sv
+
+.PHONY: reset-seeds test-reset-seeds
+
+reset-seeds:
+	@mkdir -p $(SEED_DIR)
+	for seed in $(SEEDS); do \
+	  $(call simulate_random,$$seed,$(SEED_DIR)/resets_$$seed.log,$(BENCH_FILES) +test=resets) || exit 1; \
+	  grep 'BENCH PASS' $(SEED_DIR)/resets_$$seed.log || exit 1; \
+	done
+
+# The runs must fail on an RTL copy whose BIST_EN register has no reset, at the
+# first seed that starts with BIST_EN high
+SEED_FAULTS := $(SEED_DIR)/faults
+
+test-reset-seeds:
+	@mkdir -p $(SEED_FAULTS)
+	sed "/if (!rst_n) begin/,/end else begin/{/^ *bist_en *<= 1'b0;$$/d}" rtl/mbist.sv > $(SEED_FAULTS)/mbist.sv
+	! cmp -s rtl/mbist.sv $(SEED_FAULTS)/mbist.sv
+	for seed in $(SEEDS); do \
+	  $(call simulate_random,$$seed,$(SEED_FAULTS)/resets_$$seed.log,$(subst rtl/mbist.sv,$(SEED_FAULTS)/mbist.sv,$(BENCH_FILES)) +test=resets) \
+	    && grep -q 'BENCH PASS' $(SEED_FAULTS)/resets_$$seed.log || { echo "seed $$seed failed"; exit 0; }; \
+	done; \
+	echo "every seed passed"; exit 1
+
+# ============================================================================
 # Equivalence, early sign-off and CI
 # ============================================================================
 
@@ -313,45 +355,91 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/admiral_$(corner).spef)
 HANDOFF_LIB     := $(HANDOFF_SPEF:.spef=.lib)
 HANDOFF_SDC     := $(foreach mode,func shift bist,$(HANDOFF_DIR)/admiral_$(mode).sdc)
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/admiral.gds $(HANDOFF_DIR)/admiral.lef $(HANDOFF_DIR)/admiral.v \
-                   $(HANDOFF_DIR)/admiral_pg.v $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+HANDOFF_TEXT    := $(HANDOFF_DIR)/admiral.lef $(HANDOFF_DIR)/admiral.v $(HANDOFF_DIR)/admiral_pg.v \
+                   $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/admiral.gds $(HANDOFF_TEXT)
 
-.PHONY: handoff
+# Every view names its commit and run in a header. The GDS is copied as
+# signed off, so its hash stands in the manifest instead.
+HANDOFF_RUN      ?=
+HANDOFF_STAMP    := $(HANDOFF_LOG)/stamp.txt
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.sha256
 
-handoff: $(HANDOFF_LOG)/read_back.txt
+# Inputs without setup or hold in the functional views: scan_en and the test
+# straps are held by case analysis, and no logic reads vin_hs.
+HANDOFF_UNCLOCKED := scan_en test_mode vin_hs
+
+.PHONY: handoff test-check-handoff
+
+handoff: $(HANDOFF_MANIFEST)
 
 $(HANDOFF_LOG)/inputs.sha256: FORCE
 	$(call inputs_hash,$(wildcard flow/handoff*) flow/scenes.tcl tools/handoff.mk $(FLOW_COMMON) $(CONSTRAINTS))
 
-$(HANDOFF_DIR)/admiral.gds: $(HANDOFF_GDS) $(HANDOFF_LOG)/inputs.sha256
+$(HANDOFF_STAMP): $(HANDOFF_LOG)/inputs.sha256 FORCE
+	python3 scripts/handoff_stamp.py --layout $(HANDOFF_DB) --inputs $< --run '$(HANDOFF_RUN)' --output $@
+
+$(HANDOFF_DIR)/admiral.gds: $(HANDOFF_GDS) $(HANDOFF_STAMP)
 	cp $< $@
 
 # Abstract, netlists and the parasitics of every corner in one session
-$(HANDOFF_DIR)/admiral.lef: $(HANDOFF_DB) $(HANDOFF_LOG)/inputs.sha256
-	$(call layout,flow/handoff.tcl,$(HANDOFF_LOG),views.log,IN_DB=$< VIEW_DIR=$(HANDOFF_DIR))
+$(HANDOFF_DIR)/admiral.lef: $(HANDOFF_DB) $(HANDOFF_STAMP)
+	$(call layout,flow/handoff.tcl,$(HANDOFF_LOG),views.log,IN_DB=$< VIEW_DIR=$(HANDOFF_DIR) STAMP=$(HANDOFF_STAMP))
 
 $(HANDOFF_DIR)/admiral.v $(HANDOFF_DIR)/admiral_pg.v $(HANDOFF_SPEF): $(HANDOFF_DIR)/admiral.lef
 	@test -f $@
 
 # Each mode's constraints as the timer reads them
-$(HANDOFF_DIR)/admiral_%.sdc: $(HANDOFF_DB) $(HANDOFF_LOG)/inputs.sha256
-	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOG),sdc_$*.log,IN_DB=$< VIEW_DIR=$(HANDOFF_DIR) MODE=$*)
+$(HANDOFF_DIR)/admiral_%.sdc: $(HANDOFF_DB) $(HANDOFF_STAMP)
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOG),sdc_$*.log,IN_DB=$< VIEW_DIR=$(HANDOFF_DIR) MODE=$* STAMP=$(HANDOFF_STAMP))
 
 # Timing models of the functional mode, one corner in each session
 $(HANDOFF_DIR)/admiral_%.lib: $(HANDOFF_DIR)/admiral_%.spef $(HANDOFF_DIR)/admiral_func.sdc
 	$(call layout,flow/handoff_model.tcl,$(HANDOFF_LOG),model_$*.log,IN_DB=$(HANDOFF_DB) VIEW_DIR=$(HANDOFF_DIR) \
-	  CORNER=$(firstword $(subst _, ,$*)) MODE_SDC=$(HANDOFF_DIR)/admiral_func.sdc)
+	  CORNER=$(firstword $(subst _, ,$*)) MODE_SDC=$(HANDOFF_DIR)/admiral_func.sdc STAMP=$(HANDOFF_STAMP))
 
 # Every view read back: the abstract against the GDS outline and the timing
 # models' pins, the netlist with each mode's constraints and each corner's
-# parasitics
-$(HANDOFF_LOG)/read_back.txt: $(HANDOFF_VIEWS)
+# parasitics; then the abstract's and models' pins and arcs against the
+# netlist's ports, and every header against the stamp
+$(HANDOFF_LOG)/read_back.txt: $(HANDOFF_VIEWS) scripts/check_handoff_views.py
 	$(call read_back_gds,$(HANDOFF_DIR)/admiral.gds,$(HANDOFF_DIR)/admiral.lef,$(HANDOFF_LOG)/read_gds.log)
 	$(call read_back,flow/handoff_check_abstract.tcl,$(HANDOFF_LOG),read_abstract.log,VIEW_DIR=$(HANDOFF_DIR))
 	$(call read_back,flow/handoff_check_netlist.tcl,$(HANDOFF_LOG),read_netlist.log,VIEW_DIR=$(HANDOFF_DIR))
+	python3 scripts/check_handoff_views.py --netlist $(HANDOFF_DIR)/admiral.v --lef $(HANDOFF_DIR)/admiral.lef \
+	  --liberty $(HANDOFF_LIB) --unclocked $(HANDOFF_UNCLOCKED) --stamp $(HANDOFF_STAMP) --stamped $(HANDOFF_TEXT) \
+	  > $(HANDOFF_LOG)/check_views.txt || (grep -E '^(FAIL|ERROR)' $(HANDOFF_LOG)/check_views.txt; false)
 	grep -h -E '^(gds|abstract|liberty|netlist|sdc|spef) ' $(HANDOFF_LOG)/read_gds.log \
 	  $(HANDOFF_LOG)/read_abstract.log $(HANDOFF_LOG)/read_netlist.log > $@
+	grep -E '^note|passed, ' $(HANDOFF_LOG)/check_views.txt >> $@
 	cat $@
+
+# The stamp and the hash of every view, readable by sha256sum -c
+$(HANDOFF_MANIFEST): $(HANDOFF_LOG)/read_back.txt
+	sed 's/^/# /' $(HANDOFF_STAMP) > $@.new
+	echo '# gds $(HANDOFF_GDS)' >> $@.new
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) >> $(abspath $@.new)
+	mv $@.new $@
+
+# The check must fail, by its own findings, on views that disagree with their
+# netlist: a bus a bit short, a turned pin, an output without an arc, an
+# unlisted input without checks, a fast view as slow as the slow one, and a
+# view without its header
+HANDOFF_CASE := tests/cases/handoff_mismatch
+
+test-check-handoff:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_handoff_views.py --netlist $(HANDOFF_CASE)/admiral.v --lef $(HANDOFF_CASE)/admiral.lef \
+	  --liberty $(HANDOFF_CASE)/admiral_slow.lib $(HANDOFF_CASE)/admiral_fast.lib --unclocked test_en \
+	  --stamp $(HANDOFF_CASE)/stamp.txt --stamped $(HANDOFF_CASE)/admiral.lef $(HANDOFF_CASE)/admiral_slow.lib \
+	  $(HANDOFF_CASE)/admiral_fast.lib > $(BUILD)/handoff_mismatch.txt; test $$? -eq 1
+	grep -c '^FAIL' $(BUILD)/handoff_mismatch.txt
+	grep -q '^FAIL  admiral.lef bus widths: 1 differ: data_out' $(BUILD)/handoff_mismatch.txt
+	grep -q '^FAIL  admiral.lef directions: 1 differ: ready' $(BUILD)/handoff_mismatch.txt
+	grep -q '^FAIL  admiral_slow.lib output arcs: .* none into data_out\[1\]' $(BUILD)/handoff_mismatch.txt
+	grep -q '^FAIL  admiral_slow.lib input checks: .* none on data_in\[0\]' $(BUILD)/handoff_mismatch.txt
+	grep -q '^FAIL  clock-to-output admiral_fast.lib against admiral_slow.lib: .* not faster on ready' $(BUILD)/handoff_mismatch.txt
+	grep -q '^FAIL  header admiral_fast.lib' $(BUILD)/handoff_mismatch.txt
 
 # ============================================================================
 # Pad order
@@ -419,18 +507,22 @@ power-compare:
 	  --case 'virus=$(VIRUS_WORKLOAD)' --case 'full1600=$(FULL1600_WORKLOAD)' --case 'busy1440=$(BUSY1440_WORKLOAD)' \
 	  --output $(POWER_DIR)/power_compare.rst
 
-# Hot spots of one sign-off run's IR result, on the layout that it judged
-IR_RUN ?= $(BUILD)/signoff/admiral
-IR_DEF ?= $(FINAL_DIR)/admiral.def
+# IR regions of one sign-off run, on the layout that it judged. IR_RUN may
+# also be a run of the power comparison ($(POWER_DIR)/busy1440), and
+# IR_EARLIER an earlier run for the drop of each region before.
+IR_RUN     ?= $(BUILD)/signoff/admiral
+IR_DEF     ?= $(FINAL_DIR)/admiral.def
+IR_EARLIER ?=
 
 ir-hotspots:
 	python3 scripts/ir_hotspots.py --run $(IR_RUN) --def $(IR_DEF) --lef $(filter $(SRAM_LEF)/%,$(LEFS)) \
-	  --output $(IR_RUN)/ir_hotspots.rst
+	  $(if $(IR_EARLIER),--earlier $(IR_EARLIER)) --output $(IR_RUN)/ir_hotspots.rst
 
-# The script must fail on a drop over the limit and on a voltage file
-# without its Voltage column
-IR_CASE := tests/cases/ir_over_limit
-IR_BAD  := $(BUILD)/ir_missing_column
+# The script must fail on a drop over the limit, on a voltage file without
+# its Voltage column and on a missing current file
+IR_CASE    := tests/cases/ir_over_limit
+IR_BAD     := $(BUILD)/ir_missing_column
+IR_MISSING := $(BUILD)/ir_missing_file
 
 test-ir-hotspots:
 	@mkdir -p $(IR_BAD)/ir $(IR_BAD)/power
@@ -443,6 +535,12 @@ test-ir-hotspots:
 	python3 scripts/ir_hotspots.py --run $(IR_BAD) --def $(IR_CASE)/layout.def \
 	  2> $(IR_BAD)/result.txt; test $$? -eq 2
 	grep '^ERROR .*no column Voltage' $(IR_BAD)/result.txt
+	@mkdir -p $(IR_MISSING)/ir $(IR_MISSING)/power
+	cp $(IR_CASE)/ir/VDD.voltage.csv $(IR_MISSING)/ir/
+	cp $(IR_CASE)/power/instances.tsv $(IR_MISSING)/power/
+	python3 scripts/ir_hotspots.py --run $(IR_MISSING) --def $(IR_CASE)/layout.def \
+	  2> $(IR_MISSING)/result.txt; test $$? -eq 2
+	grep '^ERROR .*VDD.current.csv: missing' $(IR_MISSING)/result.txt
 
 # ============================================================================
 # Reference model

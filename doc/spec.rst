@@ -437,9 +437,11 @@ are listed in the Admiral-SCL Interface Specification, section 1.
 
 clk_core enters at the south and its tree spans the core. The output registers
 and the clk_vout pad share one clock leaf, so the forwarded clock and the data
-see the same insertion delay. clk_vin enters on the west side with the input
-bus and its tree covers only the capture registers and the FIFO write side,
-with a latency under 0.95 ns at the fast corner (section 6). clk_spi enters at
+see the same insertion delay. clk_vin enters on the west side in the middle of
+the input bus. The capture registers are placed at their pads and have a
+tree of their own from the shift-mode clock multiplexer beside the clk_vin
+pad, under 0.8 ns from the pad's core pin at the slow corner (section 6). The
+FIFO write side has its own tree from the same multiplexer. clk_spi enters at
 the north with a small tree beside the SPI pads. The shift-mode clock
 multiplexers sit at the roots of the clk_vin and clk_spi trees, and the clock
 gates of section 11.2 at the roots of the register groups they enable.
@@ -486,7 +488,72 @@ The core supply is 1.2 V, fed by five VDD and five VSS pads spread over the
 four sides. The grid is a core ring on TopMetal1 and TopMetal2 joined to the
 pads, TopMetal2 horizontal straps and TopMetal1 vertical straps, Metal1
 followpins along the rows, and Metal5 straps with TopMetal1 over the SRAMs,
-joined to the macros' Metal4 supply pins (VDD, VDDARRAY and VSS).
+joined to the macros' Metal4 supply pins (VDD, VDDARRAY and VSS). The grid
+uses no Metal2 to Metal5 tracks outside the SRAMs, apart from the via stacks
+that join each TopMetal1 strap to the followpins.
+
+Each supply pad has its own join to the ring. The pad cells carry the core
+supply as rails along the pad ring, and the ring generator joins the ring to
+them only where a TopMetal2 strap runs straight out, that is on the east and
+west sides. The pads on the north and south sides therefore fed the ring
+through the pad rails, which put most of the drop at the core edge (run 06).
+VDD has the outer ring and a TopMetal2 pin on its pad, so it joins on
+TopMetal2. A VSS pad has no TopMetal2 pin, so VSS joins on TopMetal1 across the
+VDD ring on the north and south, and on TopMetal2 on the east and west, with
+TopVia2 arrays onto the pad rail and the ring.
+
+The grid is given in the following table. Pitches are per VDD/VSS pair, and
+offsets are from the core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 12 14 28
+
+   * - Part
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Joins
+   * - Core ring, 3 um from the core, 3 um spacing, VDD outer
+     - TopMetal1 east and west, TopMetal2 north and south
+     - 13.0
+     - 
+     - Via stacks to every followpin on the east and west sides
+   * - Pad joins, one per supply pad, 3 um or more from the other net
+     - TopMetal2 (VDD), TopMetal1 or TopMetal2 (VSS)
+     - up to 65 (VDD), 76 (VSS)
+     - 
+     - TopVia2 arrays of 10 x 10 um (5 x 5 cuts) every 12 um
+   * - Ring to pad rails, east and west
+     - TopMetal2
+     - 8.0
+     - 
+     - Placed by the ring generator
+   * - Core straps, vertical, offset 20
+     - TopMetal1
+     - 6.0
+     - 75.6
+     - Via stack to every followpin
+   * - Core straps, horizontal, offset 20
+     - TopMetal2
+     - 12.0
+     - 75.6
+     - TopVia2 array at every TopMetal1 crossing (3 x 6 cuts)
+   * - Followpins
+     - Metal1
+     - 0.44
+     - 3.78
+     - 
+   * - Line SRAM straps, offset 6
+     - Metal5
+     - 2.4
+     - 20.0
+     - Via4 to the macro's Metal4 pins, TopVia1 to TopMetal1
+   * - Coefficient SRAM straps, offset 4
+     - TopMetal1
+     - 4.0
+     - 16.0
+     - Via stack to the macro's Metal4 pins, TopVia2 to TopMetal2
 
 Static IR drop must stay within 2% of 1.2 V on each rail at 1.25 times the
 power-virus power. Drop is linear in current, so at the simulated virus power
@@ -509,6 +576,30 @@ level, so the whole budget belongs to it. The budget is split as follows.
      - 5
    * - Total (limit 19.2)
      - 19
+
+The grid of the table above was solved on the routed layout of run 06, with
+that run's instance powers and bond-pad sources, before the layout was rebuilt
+on it. Its worst drops below are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Load
+     - VDD, run 06 grid (mV)
+     - VSS, run 06 grid (mV)
+     - VDD, this grid (mV)
+     - VSS, this grid (mV)
+   * - Power virus
+     - 7.21
+     - 6.18
+     - 3.47
+     - 3.32
+   * - busy1440
+     - 8.09
+     - 6.90
+     - 3.84
+     - 3.76
 
 The line memory and filters draw most of the current at the center, so straps
 are denser there, first on TopMetal1 and TopMetal2, because the Metal4 and
@@ -598,13 +689,23 @@ and 5% OCV.
        at the slow corner, 0.23 ns at the fast corner
      - One or two delay cells on each SRAM input, repaired at both corners
    * - Input bus setup
-     - 10 - 6.5 - 0.3 = 3.2 ns, less 1.19 ns of input pad and 0.21 ns setup,
-       plus 0.14 ns of clock pad: 1.9 ns for wire and skew
+     - The port delays count from the clk_vin edge at its port, and the
+       board driver and input pad (port to the pad's core pin) take 1.06 to
+       1.19 ns on a rising edge and up to 2.35 ns on a falling one at the
+       slow corner (0.43 to 0.97 ns at the fast). 10 - 0.3 - 0.34 + 1.06 -
+       6.5 - 2.35 = 1.6 ns is left at the slow corner, plus the clk_vin tree
+       T, for wire and hold delay
      - Capture registers beside the input pads
    * - Input bus hold
-     - Data arrives 1.0 ns after the edge plus 0.06 ns of pad, the clock
-       after 0.06 ns of pad plus the tree latency, and hold needs 0.05 ns
-     - clk_vin latency under 0.95 ns at the fast corner
+     - 1.0 + 1.06 - 1.19 - 0.05 = 0.82 ns at the slow corner (0.89 ns at the
+       fast), less the register's hold time, is left for the clk_vin tree
+       from the pad's core pin without hold delay. The pad is common to clock
+       and data, so the budget is on the tree alone.
+     - clk_vin tree under 0.8 ns at the slow corner; each 0.1 ns over it
+       costs every input bit 0.1 ns of hold delay and of setup margin. In
+       shift mode the capture registers are clocked from the clk_core pad,
+       about 3.0 ns after its port at the slow corner, which needs about
+       0.8 ns of hold delay on the bus and has no budget of its own
    * - Output bus setup
      - Data and clk_vout pass identical pads, so 10 - 4.5 - 0.3 = 5.2 ns is
        left for clock to Q, wire and leaf skew
@@ -1188,3 +1289,15 @@ seen.
      - BIST_EN low, last compare done
    * - 20,490
      - ``mem_hold`` low, RUNNING cleared, DONE set
+
+The two-cycle rule on BIST_EN holds from the end of the first rst_n pulse
+after power-up. Until rst_n is first low, every register holds an arbitrary
+value, so the SRAM pins can show any sequence, BIST_EN changes beside
+accesses included. No result depends on that time, because the SRAM contents
+are undefined after power-up anyway. While rst_n is low, BIST_EN and the
+memory enables of both pin sets of every SRAM port are 0, because every
+register that drives them clears asynchronously with rst_n. Address and data
+pins may keep other values. An rst_n during a BIST run clears BIST_EN within
+two cycles of the last march access and so breaks the rule. The run is then
+lost and the contents of every SRAM are undefined, so the coefficients must be
+written again, as after a completed run.

@@ -239,11 +239,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core: ring fed by the pads, TopMetal straps, Metal1 rails
 define_pdn_grid -name core_grid -voltage_domains CORE -connect_to_pads
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
-  -core_offsets 5.0 -connect_to_pads
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 13.0 -spacings 3.0 \
+  -core_offsets 3.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 12.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -261,6 +261,193 @@ add_pdn_connect -grid coef_sram_grid -layers {Metal4 TopMetal1}
 add_pdn_connect -grid coef_sram_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# ============================================================================
+# Supply pad joins
+# ============================================================================
+
+# pdngen joins the ring to the pad cells' rails only where a TopMetal2 strap
+# can run straight out, so the north and south supply pads got no join and fed
+# the ring through the pad rails. Every supply pad gets its own join here.
+# VDD has the outer ring and a TopMetal2 pin on its pad, so it joins on
+# TopMetal2. VSS has only lower rails on its pad: it joins on TopMetal1 across
+# the VDD ring on the north and south, and on TopMetal2 with vias down to the
+# rail on the east and west.
+set tech       [ord::get_db_tech]
+set die        [[$block getDieArea] xMax]
+set join_gap    [expr {5 * $dbu}]
+set join_margin [expr {2 * $dbu}]
+set via_pitch   [expr {12 * $dbu}]
+
+# A TopVia2 array of 10 x 10 um, 5 x 5 cuts
+set top_via [odb::dbVia_create $block pad_join_via]
+odb::dbBox_create $top_via [$tech findLayer TopMetal1] -5000 -5000 5000 5000
+odb::dbBox_create $top_via [$tech findLayer TopMetal2] -5000 -5000 5000 5000
+foreach column {-2 -1 0 1 2} {
+  foreach row {-2 -1 0 1 2} {
+    set x [expr {$column * 1960}]
+    set y [expr {$row * 1960}]
+    odb::dbBox_create $top_via [$tech findLayer TopVia2] [expr {$x - 450}] [expr {$y - 450}] [expr {$x + 450}] [expr {$y + 450}]
+  }
+}
+
+# Boxes are given as depth from the die edge and position along it
+proc side_box {side depth0 depth1 along0 along1} {
+  global die
+  switch $side {
+    S { list $along0 $depth0 $along1 $depth1 }
+    N { list $along0 [expr {$die - $depth1}] $along1 [expr {$die - $depth0}] }
+    W { list $depth0 $along0 $depth1 $along1 }
+    E { list [expr {$die - $depth1}] $along0 [expr {$die - $depth0}] $along1 }
+  }
+}
+
+proc box_depth {side box} {
+  global die
+  lassign $box x0 y0 x1 y1
+  switch $side {
+    S { list $y0 $y1 }
+    N { list [expr {$die - $y1}] [expr {$die - $y0}] }
+    W { list $x0 $x1 }
+    E { list [expr {$die - $x1}] [expr {$die - $x0}] }
+  }
+}
+
+proc shape_boxes {net layer {shape {}}} {
+  global block
+  set boxes {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      if {$shape ne "" && [$box getWireShapeType] ne $shape} continue
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The pin shape on one layer that lies deepest in the pad cell, in the
+# cell's own coordinates, where y is the depth from its outer edge
+proc core_side_pin {master pin layer} {
+  set found {}
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $layer} continue
+      if {$found eq "" || [$shape yMin] > [lindex $found 1]} {
+        set found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "[$master getName] has no $pin pin on $layer"
+  }
+  return $found
+}
+
+proc via_row {wire side depth along0 along1} {
+  global top_via via_pitch dbu
+  set count [expr {($along1 - $along0 - 10 * $dbu) / $via_pitch + 1}]
+  set start [expr {($along0 + $along1 - ($count - 1) * $via_pitch) / 2}]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$start + $index * $via_pitch}]
+    lassign [side_box $side $depth $depth $along $along] x y
+    odb::dbSBox_create $wire $top_via $x $y STRIPE
+  }
+  return $count
+}
+
+set joins 0
+set join_vias 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
+  set net  [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set box  [$inst getBBox]
+  set edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set distances [list S [$box yMin] N [expr {$die - [$box yMax]}] W [$box xMin] E [expr {$die - [$box xMax]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  if {$side in {N S}} {
+    set along0 [$box xMin]
+    set along1 [$box xMax]
+    set ring_layer TopMetal2
+  } else {
+    set along0 [$box yMin]
+    set along1 [$box yMax]
+    set ring_layer TopMetal1
+  }
+  set pad_edge [lindex [box_depth $side $edge] 0]
+
+  # Ring side facing the pad
+  set ring {}
+  foreach ring_box [shape_boxes $net $ring_layer RING] {
+    set depth [box_depth $side $ring_box]
+    if {$ring eq "" || [lindex $depth 0] < [lindex $ring 0]} {
+      set ring $depth
+    }
+  }
+  if {$ring eq ""} {
+    error "no $net ring on $ring_layer facing pad [$inst getName]"
+  }
+  lassign $ring ring0 ring1
+
+  # Layer and start of the join, from the pad cell's pin nearest the core
+  if {$net eq "VDD" || $side in {W E}} {
+    set layer TopMetal2
+  } else {
+    set layer TopMetal1
+  }
+  set pin_layer [expr {$net eq "VDD" ? "TopMetal2" : "TopMetal1"}]
+  lassign [core_side_pin [$inst getMaster] [string tolower $net] $pin_layer] pin_x0 pin_y0 pin_x1 pin_y1
+  set start  [expr {$pad_edge + $pin_y0}]
+  set middle [expr {$pad_edge + ($pin_y0 + $pin_y1) / 2}]
+  set along0 [expr {$along0 + max($pin_x0, $join_margin)}]
+  set along1 [expr {$along1 - max([[$inst getMaster] getWidth] - $pin_x1, $join_margin)}]
+
+  # Pieces clear of the other net's straps and joins
+  set pieces [list [list $along0 $along1]]
+  foreach shape [shape_boxes $other $layer] {
+    lassign [box_depth $side $shape] depth0 depth1
+    if {$depth1 <= $start || $depth0 >= $ring1} continue
+    if {$side in {N S}} {
+      lassign $shape low - high
+    } else {
+      lassign $shape - low - high
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece piece0 piece1
+      if {$high + $join_gap <= $piece0 || $low - $join_gap >= $piece1} {
+        lappend kept $piece
+        continue
+      }
+      if {$low - $join_gap - $piece0 >= $via_pitch} {
+        lappend kept [list $piece0 [expr {$low - $join_gap}]]
+      }
+      if {$piece1 - $high - $join_gap >= $via_pitch} {
+        lappend kept [list [expr {$high + $join_gap}] $piece1]
+      }
+    }
+    set pieces $kept
+  }
+  if {![llength $pieces]} {
+    error "no room for a join from pad [$inst getName] to its ring"
+  }
+
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach piece $pieces {
+    lassign $piece piece0 piece1
+    odb::dbSBox_create $wire [$tech findLayer $layer] {*}[side_box $side $start $ring1 $piece0 $piece1] STRIPE
+    incr joins
+    if {$layer ne $ring_layer} {
+      incr join_vias [via_row $wire $side [expr {($ring0 + $ring1) / 2}] $piece0 $piece1]
+    }
+    if {$layer ne $pin_layer} {
+      incr join_vias [via_row $wire $side $middle $piece0 $piece1]
+    }
+  }
+}
+puts "supply pad joins: $joins, with $join_vias via arrays"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

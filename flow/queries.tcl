@@ -13,9 +13,11 @@ proc port_pad {port} {
   error "no pad cell on port $port"
 }
 
-# Cells that pass a signal on unchanged: buffers and delay cells
+# Cells that pass a signal on: buffers, delay cells and inverters, which
+# repair puts in pairs
 proc is_repeater {inst} {
-  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+        || [string match sg13g2_inv_* [[$inst getMaster] getName]]}
 }
 
 # The registers that drive a net through repeaters and at most a few other

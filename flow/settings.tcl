@@ -15,12 +15,14 @@ set site_name          CoreSite
 
 # Pad order: north and south left to right, east and west bottom to top.
 # The input bus runs up the west side and on along the north, the output
-# bus runs down the east side and on along the south.
+# bus runs down the east side and on along the south. clk_vin has 13 bus
+# pads on one side and 14 on the other, so that its tree to the capture
+# registers reaches both ends of the bus in about the same wire length.
 set pads_west {
   vin_vs vin_hs vin_de
   vin_b[0] vin_b[1] vin_b[2] vin_b[3] vin_b[4] vin_b[5] vin_b[6] vin_b[7]
-  IOVDD IOVSS clk_vin VDD VSS
-  vin_g[0] vin_g[1] vin_g[2] vin_g[3] vin_g[4] vin_g[5] vin_g[6] vin_g[7]
+  IOVDD IOVSS VDD VSS
+  vin_g[0] vin_g[1] clk_vin vin_g[2] vin_g[3] vin_g[4] vin_g[5] vin_g[6] vin_g[7]
 }
 set pads_north {
   vin_r[0] vin_r[1] vin_r[2] vin_r[3] vin_r[4] vin_r[5] vin_r[6] vin_r[7]
