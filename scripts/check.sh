@@ -37,6 +37,8 @@ step floorplan  make BUILD="$BUILD" check-floorplan test-check-floorplan check-p
 step netlist    make BUILD="$BUILD" scan-sim reset-sim bist-sim test-netlist-sim
 step timeout    make BUILD="$BUILD" timeout-sim test-timeout-sim
 step reports    make BUILD="$BUILD" test-reports
+step seeds      make BUILD="$BUILD" reset-seeds test-reset-seeds
+step handoff    make BUILD="$BUILD" test-check-handoff
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

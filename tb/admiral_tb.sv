@@ -202,6 +202,19 @@ module admiral_tb;
   `include "tb/admiral_tb_resets.svh"
 
   // ==========================================================================
+  // SRAM access checks
+  // ==========================================================================
+
+  // The SRAM models' assertions start when the power-up reset ends. Before
+  // the first reset the registers behind the SRAM pins hold arbitrary values.
+  initial begin
+    $assertoff(0, dut);
+    @(negedge rst_n);
+    @(posedge rst_n);
+    $asserton(0, dut);
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 

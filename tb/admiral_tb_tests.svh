@@ -854,6 +854,17 @@ task automatic test_coef();
   wait_lines(lines, 500.0);
   void'(judge_lines(0, lines - 1, 0, "coef, classes of the split picture"));
   stop_video();
+
+  // The same at 50 MHz, where the next line's reads reach every other cycle:
+  // an even last-but-one pixel then drains from the hold register in the
+  // cycle in which the odd last pixel is written directly
+  vin_clock_start(20.0);
+  expect_split_classes(lines, 1600, 900, 2, 20, 8);
+  start_frame_after_sync(lines + 2);
+  wait_lines(lines, 500.0);
+  void'(judge_lines(0, lines - 1, 0, "coef, classes of the split picture at 50 MHz"));
+  stop_video();
+  vin_clock_start(10.0);
   video_odd_longer = 0;
 endtask
 

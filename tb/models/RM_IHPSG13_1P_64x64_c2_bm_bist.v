@@ -79,7 +79,9 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     end
   end
 
-  // BIST_EN rule: no access in the two cycles on either side of a change
+  // BIST_EN rule: no access in the two cycles on either side of a change.
+  // It is an assertion, which the bench holds off until the first reset ends,
+  // because the registers behind the pins start arbitrary.
   logic history_valid = 1'b0;
   logic bist_last;
   logic access_1;
@@ -91,14 +93,14 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     access = A_MEN || A_BIST_MEN;
     if (history_valid) begin
       if (A_BIST_EN != bist_last) begin
-        if (access || access_1 || access_2)
-          $error("%m: accessed within two cycles before A_BIST_EN changed to %0d", A_BIST_EN);
+        assert ((access || access_1 || access_2) !== 1'b1)
+          else $error("%m: accessed within two cycles before A_BIST_EN changed to %0d", A_BIST_EN);
         after = 1;
         if (A_BIST_EN)
           bist_session = bist_session + 1;
       end else if (after > 0) begin
-        if (access)
-          $error("%m: accessed within two cycles after A_BIST_EN changed to %0d", A_BIST_EN);
+        assert (access !== 1'b1)
+          else $error("%m: accessed within two cycles after A_BIST_EN changed to %0d", A_BIST_EN);
         after = after - 1;
       end
     end else begin

@@ -119,10 +119,13 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     end
   end
 
+  // The access checks are assertions, which the bench holds off until the
+  // first reset ends, because the registers behind the pins start arbitrary.
+
   // Same-word rule
   always @(posedge a_clock) begin
-    if (a_active && b_active && a_address == b_address)
-      $error("%m: ports A and B access word %0d in one cycle (A write %0d, B write %0d)", a_address, a_write, b_write);
+    assert ((a_active && b_active && a_address == b_address) !== 1'b1)
+      else $error("%m: ports A and B access word %0d in one cycle (A write %0d, B write %0d)", a_address, a_write, b_write);
   end
 
   // BIST_EN rule: no access in the two cycles on either side of a change
@@ -137,14 +140,14 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     access = A_MEN || A_BIST_MEN;
     if (a_history_valid) begin
       if (A_BIST_EN != a_bist_last) begin
-        if (access || a_access_1 || a_access_2)
-          $error("%m: port A accessed within two cycles before A_BIST_EN changed to %0d", A_BIST_EN);
+        assert ((access || a_access_1 || a_access_2) !== 1'b1)
+          else $error("%m: port A accessed within two cycles before A_BIST_EN changed to %0d", A_BIST_EN);
         a_after = 1;
         if (A_BIST_EN)
           bist_session = bist_session + 1;
       end else if (a_after > 0) begin
-        if (access)
-          $error("%m: port A accessed within two cycles after A_BIST_EN changed to %0d", A_BIST_EN);
+        assert (access !== 1'b1)
+          else $error("%m: port A accessed within two cycles after A_BIST_EN changed to %0d", A_BIST_EN);
         a_after = a_after - 1;
       end
     end else begin
@@ -168,12 +171,12 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     access = B_MEN || B_BIST_MEN;
     if (b_history_valid) begin
       if (B_BIST_EN != b_bist_last) begin
-        if (access || b_access_1 || b_access_2)
-          $error("%m: port B accessed within two cycles before B_BIST_EN changed to %0d", B_BIST_EN);
+        assert ((access || b_access_1 || b_access_2) !== 1'b1)
+          else $error("%m: port B accessed within two cycles before B_BIST_EN changed to %0d", B_BIST_EN);
         b_after = 1;
       end else if (b_after > 0) begin
-        if (access)
-          $error("%m: port B accessed within two cycles after B_BIST_EN changed to %0d", B_BIST_EN);
+        assert (access !== 1'b1)
+          else $error("%m: port B accessed within two cycles after B_BIST_EN changed to %0d", B_BIST_EN);
         b_after = b_after - 1;
       end
     end else begin
