@@ -103,10 +103,13 @@ Hold at the SRAM inputs. Sign-off's slack check covers every SRAM input pin at
 both corners in every mode, and all 63 slack items pass (hold +0.083 ns worst
 over the whole design).
 
-IR drop. The hot-spot list of this run is ``08_ir_hotspots.rst``: 135 spots on
-VDD and 131 on VSS at 75% of each rail's worst drop, all around the line SRAMs'
-channel and the line writer, led by clock buffers. The worst drop is 0.60% of
-the supply against the 1.6% limit, so no strap or via was added for them.
+IR drop. The region list of this run is ``08_ir_hotspots.rst``. The worst drop
+is 0.60% of the supply against the 1.6% limit. Of the 7.21 mV on VDD, 4.57 mV
+is already present at the core edge (3.40 of 6.18 mV on VSS), because the
+north and south supply pads of each rail have no join to the core ring and
+feed it through the pad cells' rails. The mesh adds the rest over the line
+SRAMs. An earlier form of the list, with 135 spots on VDD and 131 on VSS led by
+clock buffers, did not separate the two.
 
 Not closed here: the 15 metal density windows, which the kit's metal fill does
 not reach; the kit's extra DRC rules and the stricter antenna deck, which were
