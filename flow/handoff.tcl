@@ -15,6 +15,7 @@ set views $::env(VIEW_DIR)
 # Each used layer is blocked over the whole die, so the abstract shows the
 # outline and the bond pad pins only.
 write_abstract_lef -bloat_occupied_layers $views/admiral.lef
+stamp_view $views/admiral.lef #
 
 # ============================================================================
 # Netlist
@@ -33,6 +34,7 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst g
 }
 puts "cells left out of the netlists: [lsort $physical]"
 write_verilog -remove_cells $physical $views/admiral.v
+stamp_view $views/admiral.v //
 
 # The supply pads stay in the netlist with supplies, which joins them to
 # their nets.
@@ -41,6 +43,7 @@ set unpowered [lmap name $physical {
   set name
 }]
 write_verilog -include_pwr_gnd -remove_cells $unpowered $views/admiral_pg.v
+stamp_view $views/admiral_pg.v //
 
 # ============================================================================
 # Parasitics
@@ -49,12 +52,19 @@ write_verilog -include_pwr_gnd -remove_cells $unpowered $views/admiral_pg.v
 # One extraction with the platform's rules gives the typical corner. The
 # slow and fast corners take its capacitance scaled, as sign-off does.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set typical $views/admiral_[corner_name typ].spef
-write_spef $typical
+set extracted $::env(OUT_DIR)/extracted.spef
+write_spef $extracted
 
-proc write_scaled_spef {source target factor} {
+# The header lines go after the *SPEF line, which readers expect first.
+proc write_corner_spef {source target factor} {
   set input  [open $source]
   set output [open $target w]
+  gets $input line
+  if {![string match {\*SPEF *} $line]} {
+    error "$source does not begin with *SPEF"
+  }
+  puts $output $line
+  puts $output [join [stamp_lines //] "\n"]
   while {[gets $input line] >= 0} {
     if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
       puts $output [format "*C_UNIT %.4g %s" [expr {$value * $factor}] $unit]
@@ -70,6 +80,7 @@ proc write_scaled_spef {source target factor} {
   close $output
 }
 
-foreach corner {slow fast} {
-  write_scaled_spef $typical $views/admiral_[corner_name $corner].spef [capacitance_factor $corner]
+foreach {corner name factor} $handoff_corners {
+  write_corner_spef $extracted $views/admiral_$name.spef $factor
 }
+file delete $extracted

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_corners.tcl  --  corners of the hand-off timing views
+# handoff_corners.tcl  --  corners and headers of the hand-off views
 # ============================================================================
 
 source flow/scenes.tcl
@@ -43,4 +43,26 @@ proc handoff_libraries {corner} {
     $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+}
+
+# ============================================================================
+# View headers
+# ============================================================================
+
+# Commit, run and layout of the hand-off, one comment line each
+proc stamp_lines {open {close ""}} {
+  set handle [open $::env(STAMP)]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  lmap line $lines {string trimright "$open $line $close"}
+}
+
+proc stamp_view {file open {close ""}} {
+  set output [open $file.stamped w]
+  puts $output [join [stamp_lines $open $close] "\n"]
+  set input [open $file]
+  fcopy $input $output
+  close $input
+  close $output
+  file rename -force $file.stamped $file
 }

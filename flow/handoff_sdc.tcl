@@ -16,3 +16,4 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 write_sdc -digits 4 $::env(VIEW_DIR)/admiral_$mode.sdc
+stamp_view $::env(VIEW_DIR)/admiral_$mode.sdc #
