@@ -344,16 +344,51 @@ proc core_side_pin {master pin layer} {
   return $found
 }
 
+# Vias already on the grid, so that a join's vias keep clear of pdngen's
+# own joins and strap vias, whose cuts they would otherwise overlap
+proc via_boxes {} {
+  global block
+  set boxes {}
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 proc via_row {wire side depth along0 along1} {
   global top_via via_pitch dbu
+  set clearance [expr {2 * $dbu}]
+  set existing [via_boxes]
   set count [expr {($along1 - $along0 - 10 * $dbu) / $via_pitch + 1}]
   set start [expr {($along0 + $along1 - ($count - 1) * $via_pitch) / 2}]
+  set placed 0
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {$start + $index * $via_pitch}]
     lassign [side_box $side $depth $depth $along $along] x y
-    odb::dbSBox_create $wire $top_via $x $y STRIPE
+    set x0 [expr {$x - 5 * $dbu - $clearance}]
+    set y0 [expr {$y - 5 * $dbu - $clearance}]
+    set x1 [expr {$x + 5 * $dbu + $clearance}]
+    set y1 [expr {$y + 5 * $dbu + $clearance}]
+    set free 1
+    foreach box $existing {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      odb::dbSBox_create $wire $top_via $x $y STRIPE
+      incr placed
+    }
   }
-  return $count
+  return $placed
 }
 
 set joins 0
