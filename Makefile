@@ -558,8 +558,7 @@ vectors:
 
 # ============================================================================
 # Hand-off reports: timing and IR drop of a sign-off run
-# ============================================================================
-
+# =====================================================================
 # The sign-off run and the power comparison that the reports read; either
 # may point elsewhere, such as a kept run
 REPORT_RUN   ?= $(BUILD)/signoff/admiral
@@ -654,3 +653,73 @@ test-reports:
 	  --limits signoff/admiral.limits.toml --commit test --command test --images $(REPORT_BAD)/images \
 	  --output $(REPORT_BAD)/ir_report.rst 2> $(REPORT_BAD)/ir.txt; test $$? -eq 2
 	grep '^ERROR .*unparsed ir item drop/VDD' $(REPORT_BAD)/ir.txt
+=======
+# Metal fill coupling
+# ============================================================================
+
+# The routed database holds no metal fill, so sign-off's parasitics leave its
+# capacitance out. This bounds it from the fill's keep-out and times every
+# mode and corner of a sign-off run with the bound on data and clock nets.
+FILL_RUN      ?= $(BUILD)/signoff/admiral
+FILL_DIR      := $(BUILD)/fill_coupling
+FILL_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_SCENES   := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
+FILL_TIMER    := openroad -no_splash -threads 4 -exit
+FILL_SCRIPTS  := flow/fill_coupling.tcl flow/libraries.tcl flow/scenes.tcl $(CONSTRAINTS)
+spef_slow     := slow_1p08V_125C
+spef_fast     := fast_1p32V_m40C
+
+# $(call fill_spef,MODE_CORNER): the sign-off parasitics of the scene's corner
+fill_spef = $(FILL_RUN)/parasitics/$(spef_$(word 2,$(subst _, ,$(1)))).spef
+
+# $(call fill_timer,SCRIPT,LOG,VARIABLES)
+define fill_timer
+$(3) OUT_DIR=$(FILL_DIR) $(FILL_TIMER) $(1) > $(FILL_DIR)/$(2) 2>&1 || (tail -20 $(FILL_DIR)/$(2); false)
+endef
+
+.PHONY: fill-coupling test-fill-coupling
+.PRECIOUS: $(FILL_DIR)/before_%.txt $(FILL_DIR)/clock_nets_%.txt $(FILL_DIR)/after_%.txt
+
+fill-coupling: $(FILL_DIR)/fill_coupling.rst
+
+$(FILL_DIR)/lengths.csv: $(FILL_RUN)/layout/final.odb flow/fill_lengths.tcl
+	@mkdir -p $(@D)
+	$(call fill_timer,flow/fill_lengths.tcl,lengths.log,IN_DB=$<)
+
+$(FILL_DIR)/before_%.txt: $(FILL_RUN)/layout/final.odb $(FILL_SCRIPTS)
+	@mkdir -p $(@D)
+	@test -f $(call fill_spef,$*) || (echo "$(call fill_spef,$*): missing"; false)
+	$(call fill_timer,flow/fill_coupling.tcl,before_$*.log,IN_DB=$< $(call scene_of,$*) PASS=before SPEF=$(call fill_spef,$*))
+
+$(FILL_DIR)/clock_nets_%.txt: $(FILL_DIR)/before_%.txt
+	@test -f $@
+
+# Copies of the parasitics: the bound on every data net, and on every clock net
+$(FILL_DIR)/%_data.spef: $(FILL_DIR)/clock_nets_%.txt $(FILL_DIR)/lengths.csv scripts/fill_coupling.py
+	python3 scripts/fill_coupling.py spef --spef $(call fill_spef,$*) --lengths $(FILL_DIR)/lengths.csv \
+	  --clock-nets $< --kind data --rules $(FILL_RULES) --output $@
+
+$(FILL_DIR)/%_clock.spef: $(FILL_DIR)/clock_nets_%.txt $(FILL_DIR)/lengths.csv scripts/fill_coupling.py
+	python3 scripts/fill_coupling.py spef --spef $(call fill_spef,$*) --lengths $(FILL_DIR)/lengths.csv \
+	  --clock-nets $< --kind clock --rules $(FILL_RULES) --output $@
+
+$(FILL_DIR)/after_%.txt: $(FILL_DIR)/%_data.spef $(FILL_DIR)/%_clock.spef $(FILL_DIR)/before_%.txt
+	$(call fill_timer,flow/fill_coupling.tcl,after_$*.log,IN_DB=$(FILL_RUN)/layout/final.odb $(call scene_of,$*) \
+	  PASS=after DATA_SPEF=$(FILL_DIR)/$*_data.spef CLOCK_SPEF=$(FILL_DIR)/$*_clock.spef)
+
+$(FILL_DIR)/fill_coupling.rst: $(foreach scene,$(FILL_SCENES),$(FILL_DIR)/after_$(scene).txt)
+	python3 scripts/fill_coupling.py report --dir $(FILL_DIR) --rules $(FILL_RULES) --lengths $(FILL_DIR)/lengths.csv \
+	  --spef $(call fill_spef,func_slow) --run $(FILL_RUN) --output $@
+
+# The step must stop on a net without a routed length and on a missing run
+FILL_BAD := $(FILL_DIR)/bad
+
+test-fill-coupling: $(FILL_DIR)/clock_nets_func_slow.txt $(FILL_DIR)/lengths.csv
+	@mkdir -p $(FILL_BAD)
+	grep -v '^drt: _040_ ' $(FILL_DIR)/lengths.csv > $(FILL_BAD)/lengths.csv
+	python3 scripts/fill_coupling.py spef --spef $(call fill_spef,func_slow) --lengths $(FILL_BAD)/lengths.csv \
+	  --clock-nets $< --kind clock --rules $(FILL_RULES) --output $(FILL_BAD)/clock.spef \
+	  2> $(FILL_BAD)/unmeasured.txt; test $$? -eq 2
+	grep '^ERROR .*net _040_ has no routed length' $(FILL_BAD)/unmeasured.txt
+	! $(MAKE) --no-print-directory BUILD=$(FILL_BAD) FILL_RUN=$(FILL_BAD)/no_run fill-coupling > $(FILL_BAD)/no_run.txt 2>&1
+	grep 'No rule to make target .*no_run/layout/final.odb' $(FILL_BAD)/no_run.txt

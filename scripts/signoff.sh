@@ -74,6 +74,7 @@ step ir-hotspots      make BUILD="$BUILD" ir-hotspots
 step power-compare    make BUILD="$BUILD" power-compare
 step timing-report    make BUILD="$BUILD" timing-report
 step ir-report        make BUILD="$BUILD" ir-report
+step fill-coupling    make BUILD="$BUILD" fill-coupling
 step pad-order        pad_order
 
 echo "$passed passed, $failed failed"
