@@ -558,7 +558,8 @@ vectors:
 
 # ============================================================================
 # Hand-off reports: timing and IR drop of a sign-off run
-# =====================================================================
+# ============================================================================
+
 # The sign-off run and the power comparison that the reports read; either
 # may point elsewhere, such as a kept run
 REPORT_RUN   ?= $(BUILD)/signoff/admiral
@@ -653,7 +654,8 @@ test-reports:
 	  --limits signoff/admiral.limits.toml --commit test --command test --images $(REPORT_BAD)/images \
 	  --output $(REPORT_BAD)/ir_report.rst 2> $(REPORT_BAD)/ir.txt; test $$? -eq 2
 	grep '^ERROR .*unparsed ir item drop/VDD' $(REPORT_BAD)/ir.txt
-=======
+
+# ============================================================================
 # Metal fill coupling
 # ============================================================================
 
