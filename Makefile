@@ -176,6 +176,12 @@ sram-hold: $(PLACE_DIR)/sram_hold_func.txt
 %.png: %.odb
 	$(call picture,$*.def,$@)
 
+# The README's picture of the final layout, committed with the run record
+.PHONY: layout-picture
+layout-picture: $(FINAL_DIR)/admiral.odb flow/image.tcl
+	RESOLUTION=5.0 $(call picture,$(FINAL_DIR)/admiral.def,$(FINAL_DIR)/admiral_small.png)
+	cp $(FINAL_DIR)/admiral_small.png doc/images/admiral_layout.png
+
 # ============================================================================
 # Floorplan and scan targets
 # ============================================================================

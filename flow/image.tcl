@@ -13,4 +13,10 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_def $::env(DEF)
 
-save_image -resolution 2.0 $::env(IMAGE)
+# Microns per pixel: 2.0 for the stage pictures, coarser for the README
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+} else {
+  set resolution 2.0
+}
+save_image -resolution $resolution $::env(IMAGE)
