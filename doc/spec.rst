@@ -426,7 +426,8 @@ south. Macros are placed on the manufacturing grid by scripts that find them
 by query, with halos kept free of cells.
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power
-grid, and over the SRAMs only Metal5 and TopMetal1 are used.
+grid. The SRAMs' own supply joins use Metal5 and TopMetal1 only, and the core's
+TopMetal2 straps pass over them.
 
 4.3 Pads and Clock Distribution
 -------------------------------
@@ -601,11 +602,14 @@ on it. Its worst drops below are therefore estimates.
      - 3.84
      - 3.76
 
-The line memory and filters draw most of the current at the center, so straps
-are denser there, first on TopMetal1 and TopMetal2, because the Metal4 and
-Metal5 tracks carry the 64-bit line-memory buses and the coefficient fan-out.
-Each hot spot found in the power-virus run is cleared with added straps or
-vias or by spreading clock buffers, and is listed with its fix.
+The rebuilt layout measured 3.32 mV on VDD and 3.46 mV on VSS at virus power
+in sign-off (run 10). The line memory and filters draw most of the current at
+the center, but the drop there was set by the pad joins and the ring, so the
+straps stay uniform. Where the grid needs more, it is added on TopMetal1 and
+TopMetal2 first, because the Metal4 and Metal5 tracks carry the 64-bit
+line-memory buses and the coefficient fan-out. Each hot spot region found in
+the power-virus run is listed with its cause and fix, and with its drop before
+and after.
 
 
 6. Timing Budgets
