@@ -604,11 +604,11 @@ $(TIMING_SCENES): $(TIMING_DIR)/timing_%.tsv: $(TIMING_INPUTS) $(REPORT_DIR)/run
 	$(call report_session,flow/timing_report.tcl,$(@D),timing_$*.log,$(call scene_of,$*) \
 	  RUN_DB=$(REPORT_RUN)/layout/final.odb SPEF=$(call scene_spef,$*))
 
-$(TIMING_DIR)/timing.rst: $(TIMING_SCENES) $(REPORT_DIR)/run.txt scripts/timing_report.py signoff/admiral.toml \
+$(TIMING_DIR)/timing.rst: $(TIMING_SCENES) $(REPORT_DIR)/run.txt scripts/timing_report.py signoff/admiral_common.toml \
   signoff/admiral.limits.toml
 	python3 scripts/timing_report.py --run $(REPORT_RUN) --commit $(REPORT_COMMIT) --command 'make timing-report' \
 	  $(if $(REPORT_LABEL),--label '$(REPORT_LABEL)') \
-	  --limits signoff/admiral.limits.toml --config signoff/admiral.toml --sdc $(CONSTRAINTS) \
+	  --limits signoff/admiral.limits.toml --config signoff/admiral_common.toml --sdc $(CONSTRAINTS) \
 	  --scenes $(TIMING_SCENES) --output $@ --excerpt $(TIMING_DIR)/worst_paths.rst
 
 timing-report: $(TIMING_DIR)/timing.rst
@@ -649,7 +649,7 @@ test-reports:
 	grep 'missing input' $(REPORT_BAD)/timer.log
 	printf 'scene\tfunc\tslow\tdb\tspef\nslack\tsetup\tmet\n' > $(REPORT_BAD)/timing_func_slow.tsv
 	python3 scripts/timing_report.py --run $(REPORT_BAD)/run --commit test --command test --limits signoff/admiral.limits.toml \
-	  --config signoff/admiral.toml --sdc $(CONSTRAINTS) --scenes $(REPORT_BAD)/timing_func_slow.tsv \
+	  --config signoff/admiral_common.toml --sdc $(CONSTRAINTS) --scenes $(REPORT_BAD)/timing_func_slow.tsv \
 	  --output $(REPORT_BAD)/timing.rst 2> $(REPORT_BAD)/timing.txt; test $$? -eq 2
 	grep "^ERROR .*not a number: 'met'" $(REPORT_BAD)/timing.txt
 	printf 'die\t0\t0\t100\t100\ncore\t10\t10\t90\t90\nnet\tVDD\tPOWER\nwire\tVDD\tTopMetal1\tSTRIPE\t20\t10\t26\t90\nvia\tVDD\tvia6\tTopMetal1\tTopMetal2\t3x3\t23\t50\n' \

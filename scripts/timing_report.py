@@ -253,7 +253,7 @@ def proof_of(command, crossings):
     names = sorted({name.rstrip("*") for entry in entries for name in entry["from"]})
     plural = "entry" if len(entries) == 1 else "entries"
     return (f"{len(entries)} crossing {plural} ({', '.join(schemes)}) from {', '.join(literal(name) for name in names)} "
-            f"in ``signoff/admiral.toml``, checked by the sign-off crossing check; "
+            f"in ``signoff/admiral_common.toml``, checked by the sign-off crossing check; "
             f"exercised in {', '.join(literal(test) for test in tests)}")
 
 
