@@ -12,26 +12,27 @@ Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
 drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
 programmed over SPI. Ports and registers are specified in the Admiral-SCL
 Interface Specification, and the position of every pad in the Admiral-SCL
-Pad Order. Figures below come from run 06 of the run records, the sign-off
-run on the layout of commit 82ae605 (RTL of commit e7c8e70), unless another
-run is named. The design is not signed off (section 7).
+Pad Order. Figures below come from run 11 of the run records, the sign-off
+run on the layout of commit b5cd28a (RTL of commit e7c8e70), unless another
+run is named. The sign-off command passes on that layout; the open items are
+in section 7.
 
 
 1. Die and Pad Ring
 ===================
 
-The die is square. Its size in run 06 is given below.
+The die is square. Its size in run 11 is given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run 06
+     - Run 11
    * - Die
      - 3,046 x 3,046 um (9.28 mm2)
    * - Core
-     - 2,335.7 x 2,332.3 um, utilization 53.6%
+     - 2,335.7 x 2,332.3 um, utilization 53.7%
    * - Pads
      - 83: 65 signal pads and 18 supply pads
    * - Pad cells
@@ -49,7 +50,7 @@ north, clk_core and the test pins on the south. Bond pad centers, pad cells
 and supply pairs are listed in the Admiral-SCL Pad Order, which the
 pad-order generator (``make pad-order``) writes from the flow settings and the
 routed layout after checking the order against the specification's rules.
-Its positions are those of the layout of run 06. No package or bond diagram
+Its positions are those of the layout of run 11. No package or bond diagram
 is part of the hand-off. vin_hs has a pad but is not
 used inside the chip.
 
@@ -65,8 +66,8 @@ drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
 1.32 V on VDD, with the IO supply at 3.0 V and 3.6 V.
 
 Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
-testbench on the routed netlist: the power virus (run 06) and the two busiest
-legal modes, full1600 and busy1440 (run 07). The pad cells are reported as one
+testbench on the routed netlist: the power virus and the two busiest legal
+modes, full1600 and busy1440 (all on the layout of run 11). The pad cells are reported as one
 figure, not split between VDD and IOVDD, and the rest is drawn from VDD. IR
 drop is the static drop of each core rail at the workload's own power.
 
@@ -82,22 +83,22 @@ drop is the static drop of each core rail at the workload's own power.
      - IR drop VSS (%)
    * - virus
      - 183.1
-     - 71.0
-     - 112.1
-     - 0.601
-     - 0.515
+     - 71.1
+     - 112.0
+     - 0.277
+     - 0.288
    * - full1600
-     - 137.4
+     - 137.8
      - 70.8
-     - 66.6
-     - 0.371
-     - 0.323
+     - 66.9
+     - 0.187
+     - 0.225
    * - busy1440
-     - 219.0
+     - 219.7
      - 92.1
-     - 126.9
-     - 0.674
-     - 0.575
+     - 127.6
+     - 0.321
+     - 0.341
 
 The specification's limit is 1.6% of 1.2 V (19.2 mV) on each rail at the
 virus power, which is 2% at 1.25 times that power (228.9 mW). busy1440 draws
@@ -145,9 +146,9 @@ Specification, section 1.1, which the chip is signed off to. In short:
 * spi_cs_n and spi_mosi must settle within 20 ns of the falling clk_spi edge,
   and spi_miso settles within 30 ns of the rising edge into 10 pF.
 
-At the slow corner clk_vin reaches the input registers 2.62 ns to 2.66 ns after
-its pad (section 7). The input bus still meets setup and hold at every corner
-in run 06.
+At the slow corner the clk_vin pad takes 1.19 ns from the port and its tree
+1.14 ns to 1.19 ns more to the input registers (section 7). The input bus
+meets setup and hold at every corner in run 11.
 
 
 4. Resets
@@ -194,7 +195,7 @@ held at 0 in func and bist mode.
 --------
 
 Full scan covers every register except the SRAM contents, in 8 chains. Chain
-k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. In run 06 the chains
+k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. In run 11 the chains
 hold 638 and 639 flops, within the specification's 10 flops of each other.
 
 For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
@@ -203,7 +204,7 @@ are not used. scan_en at 1 shifts and at 0 captures. The tester drives the
 inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
 outputs 10 ns before the next one. The reset synchronizers pass rst_n
 straight through in shift mode, so rst_n must stay high while a pattern is
-shifted. The scan shift simulation of the run 06 netlist shifts all 8 chains
+shifted. The scan shift simulation of the run 11 netlist shifts all 8 chains
 in 3,195 cycles at 25 MHz.
 
 5.2 Memory BIST
@@ -223,7 +224,7 @@ started in one of two ways:
 
 BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
 (Admiral-SCL Interface Specification, section 4.2). The coefficients must be
-written again after a run. In run 06 the BIST simulation of the final netlist
+written again after a run. In run 11 the BIST simulation of the final netlist
 ended with DONE set and FAIL at 0.
 
 
@@ -270,18 +271,16 @@ The corners are slow_1p08V_125C (1.08 V, 125 C), typ_1p20V_25C (1.2 V,
 the slow and fast corners. The timing extraction does not see the metal fill
 (Admiral-SCL Specification, section 4.4).
 
-The hand-off also includes the Admiral-SCL Pad Order, the IR hot-spot list of
-run 06 in the run records, and the timing and IR-drop reports of the sign-off
-run.
+The hand-off also includes the Admiral-SCL Pad Order, the IR regions of run 11
+in the run records, the Admiral-SCL Timing Report and the Admiral-SCL IR
+Report.
 
 
 7. Open Items
 =============
 
-The design is not signed off. Apart from DRC, every check of the sign-off
-command passes on the layout of run 06. Its one other failure, the record
-check, named an open-items row that has since been removed. The items below
-remain open.
+Every check of the sign-off command passes on the layout of run 11. The items
+below remain open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -289,30 +288,20 @@ remain open.
 
    * - Item
      - Figure
-   * - Metal density
-     - 15 density windows of 800 um below 25% in the east half of the core in
-       run 06 (1 on Metal1, 4 on Metal2, 3 on Metal3, 2 on Metal4, 5 on
-       Metal5). The project's own metal fill was added after run 06, and no
-       sign-off run has checked it yet.
-   * - Cell count
-     - 34,866 cells at synthesis against the estimate of about 31,000, 12%
-       over (Admiral-SCL Specification, section 1)
    * - Busiest load
-     - busy1440 draws 219.0 mW against the virus's 183.1 mW, and 13.5 mW in
-       the filters against 8.5 mW (run 07). IR drop of every workload is
-       within the limit (busy1440: VDD 0.674%, VSS 0.575%).
-   * - clk_vin insertion delay
-     - clk_vin reaches the input registers 2.62 ns to 2.66 ns after its pad
-       at the slow corner, pad included (1.10 ns to 1.12 ns at the fast),
-       against a tree under 1 ns. Setup and hold of the input bus are met.
-   * - Bench from a random start
-     - With random start values and seed 1 every bench run stops at 15 ns,
-       when the two-port SRAM model's check on B_BIST_EN fires before the
-       power-up reset. Seeds 2 to 4 and 7 pass, and the netlist simulations from a
-       random start pass.
-   * - Mutant in the line writer
-     - One sign-off mutant (a data select of the line writer's hold register)
-       survives the bench. 27 of 30 and 20 of 20 mutants are caught (commit
-       830b48b).
-
-The PDK's extra DRC rules were not run.
+     - busy1440 draws 219.7 mW against the virus's 183.1 mW, and 13.5 mW in
+       the filters against 8.5 mW, though less than 1.25 times the virus
+       power (228.9 mW). IR drop of every workload is within the limit
+       (busy1440: VDD 0.321%, VSS 0.341%).
+   * - clk_vin tree
+     - 1.14 ns to 1.19 ns from the pad's core pin to the input registers at
+       the slow corner against 0.8 ns, so each input bit carries hold delay.
+       Setup and hold of the input bus are met.
+   * - Metal fill coupling
+     - The timing extraction does not see the fill, and a bound from its
+       keep-out alone does not show margin. The filled layout has not been
+       extracted.
+   * - Slits in the supply pad joins
+     - The PDK's extra DRC rules, run once on the GDS of run 11, find 8 supply
+       pad joins wider than 30 um without slits (rules Slt.c.TM1 and
+       Slt.c.TM2).
