@@ -278,6 +278,10 @@ set die        [[$block getDieArea] xMax]
 set join_gap    [expr {5 * $dbu}]
 set join_margin [expr {2 * $dbu}]
 set via_pitch   [expr {12 * $dbu}]
+# TopMetal1 and TopMetal2 wider than 30 um need slits (the kit's extra rule
+# Slt.c), so each join is drawn as strips of at most 28 um with the join gap
+# between them
+set join_strip  [expr {28 * $dbu}]
 
 # A TopVia2 array of 10 x 10 um, 5 x 5 cuts
 set top_via [odb::dbVia_create $block pad_join_via]
@@ -468,6 +472,53 @@ foreach inst [$block getInsts] {
   if {![llength $pieces]} {
     error "no room for a join from pad [$inst getName] to its ring"
   }
+
+  # Strips of at most join_strip wide, join_gap apart, on a 0.01 um grid.
+  # A gap that would cut through one of pdngen's own straps on this layer
+  # moves below it, so that the strap lies inside a strip and leaves no notch.
+  set straps {}
+  foreach shape [shape_boxes $net $layer STRIPE] {
+    lassign [box_depth $side $shape] depth0 depth1
+    if {$depth1 <= $start || $depth0 >= $ring0} continue
+    if {$side in {N S}} {
+      lassign $shape low - high
+    } else {
+      lassign $shape - low - high
+    }
+    lappend straps [list $low $high]
+  }
+  set strips {}
+  foreach piece $pieces {
+    lassign $piece piece0 piece1
+    set length [expr {$piece1 - $piece0}]
+    set count [expr {($length + $join_gap + $join_strip + $join_gap - 1) / ($join_strip + $join_gap)}]
+    set width [expr {($length - ($count - 1) * $join_gap) / $count / 10 * 10}]
+    set strip0 $piece0
+    for {set index 1} {$index < $count} {incr index} {
+      set gap0 [expr {$strip0 + $width}]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach strap $straps {
+          lassign $strap low high
+          if {$low < $gap0 + $join_gap && $gap0 < $high} {
+            set gap0 [expr {$low - $join_gap}]
+            set moved 1
+          }
+        }
+      }
+      if {$gap0 - $strip0 < 10 * $dbu} {
+        error "a join strip from pad [$inst getName] is under 10 um wide"
+      }
+      lappend strips [list $strip0 $gap0]
+      set strip0 [expr {$gap0 + $join_gap}]
+    }
+    if {$piece1 - $strip0 < 10 * $dbu || $piece1 - $strip0 > $join_strip} {
+      error "the last join strip from pad [$inst getName] is [expr {($piece1 - $strip0) / double($dbu)}] um wide"
+    }
+    lappend strips [list $strip0 $piece1]
+  }
+  set pieces $strips
 
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   foreach piece $pieces {
