@@ -4,6 +4,13 @@
 
 # Run as: klayout -zz -r flow/fill_active.py -rd input_file=GDS -rd output_file=GDS
 import pya
+import sys
+
+# KLayout exits with status 0 on SystemExit, so a failed check prints its
+# message and exits with status 1 itself
+def stop(message):
+    print(f"ERROR {message}", file=sys.stderr)
+    sys.exit(1)
 
 # ============================================================================
 # Fill tile
@@ -50,9 +57,12 @@ tile.shapes(layout.layer(*GATPOLY_FILLER)).insert(box(GATPOLY_BOX))
 # ============================================================================
 
 # Inside the seal ring, which itself is left out as a cell
-seal = pya.Region(top.begin_shapes_rec(layout.find_layer(*EDGE_SEAL))).merged()
+seal_index = layout.find_layer(*EDGE_SEAL)
+if seal_index is None:
+    stop("no seal ring in the layout")
+seal = pya.Region(top.begin_shapes_rec(seal_index)).merged()
 if seal.is_empty():
-    raise SystemExit("no seal ring in the layout")
+    stop("no seal ring in the layout")
 inside = seal.holes().sized(-int(SEAL_MARGIN / dbu))
 
 keep_out = pya.Region()

@@ -5,6 +5,13 @@
 # Run as: klayout -zz -r flow/fill_metal.py -rd input_file=GDS -rd output_file=GDS
 import math
 import pya
+import sys
+
+# KLayout exits with status 0 on SystemExit, so a failed check prints its
+# message and exits with status 1 itself
+def stop(message):
+    print(f"ERROR {message}", file=sys.stderr)
+    sys.exit(1)
 
 # ============================================================================
 # Rules
@@ -96,7 +103,7 @@ def tiling(frame, columns, rows, inputs, border):
 
 seal_index = layout.find_layer(*EDGE_SEAL)
 if seal_index is None:
-    raise SystemExit("no seal ring in the layout")
+    stop("no seal ring in the layout")
 seal = pya.Region(top.begin_shapes_rec(seal_index)).merged()
 inside = seal.holes().sized(-to_dbu(SEAL_MARGIN))
 
@@ -243,7 +250,7 @@ for name, layer in METALS.items():
     print(f"{name}: {len(low)} windows under {FILL_BELOW * 100:.0f} %, {len(selected)} tiles filled with "
           f"{sum(added_area.values()) * dbu * dbu / 1e6:.3f} mm2, lowest window {before * 100:.1f} % -> {after * 100:.1f} %")
     if after < RULE_LIMIT:
-        raise SystemExit(f"{name}: a density window stays under {RULE_LIMIT * 100:.0f} %")
+        stop(f"{name}: a density window stays under {RULE_LIMIT * 100:.0f} %")
 
 # ============================================================================
 # Checks and output
@@ -259,7 +266,7 @@ for holder in fill_top.each_child_cell():
             points += [inst.a, inst.b]
         off_grid += sum(1 for point in points if point.x % grid or point.y % grid)
 if off_grid:
-    raise SystemExit(f"{off_grid} fill instances off the {GRID} um grid")
+    stop(f"{off_grid} fill instances off the {GRID} um grid")
 
 # No time stamps, so that the same input gives the same file
 options = pya.SaveLayoutOptions()

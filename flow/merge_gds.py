@@ -6,6 +6,13 @@
 import os
 
 import pya
+import sys
+
+# KLayout exits with status 0 on SystemExit, so a failed check prints its
+# message and exits with status 1 itself
+def stop(message):
+    print(f"ERROR {message}", file=sys.stderr)
+    sys.exit(1)
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
@@ -62,7 +69,7 @@ for path in gds_files:
 
 empty = sorted(name for name in placed if layout.cell(name).is_empty())
 if empty:
-    raise SystemExit(f"cells without a layout: {' '.join(empty)}")
+    stop(f"cells without a layout: {' '.join(empty)}")
 
 # Cells of the libraries that the design does not place
 top = layout.cell("admiral")
