@@ -666,16 +666,22 @@ test-reports:
 # ============================================================================
 
 # The routed database holds no metal fill, so sign-off's parasitics leave its
-# capacitance out. This bounds it from the fill's keep-out and times every
-# mode and corner of a sign-off run with the bound on data and clock nets.
+# capacitance out. The fill of the final GDS is added to a copy of the
+# sign-off run's database as ground wiring and extracted as sign-off
+# extracts, and every mode and corner is timed with both parasitics.
 FILL_RUN      ?= $(BUILD)/signoff/admiral
+FILL_GDS      ?= $(FINAL_DIR)/admiral.gds
 FILL_DIR      := $(BUILD)/fill_coupling
-FILL_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_NET      := VSS
 FILL_SCENES   := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
 FILL_TIMER    := openroad -no_splash -threads 4 -exit
 FILL_SCRIPTS  := flow/fill_coupling.tcl flow/libraries.tcl flow/scenes.tcl $(CONSTRAINTS)
 spef_slow     := slow_1p08V_125C
 spef_fast     := fast_1p32V_m40C
+
+# Sign-off extracts once for every corner that shares the rules, and names
+# the script after the first of them
+FILL_EXTRACTION := $(FILL_RUN)/parasitics/$(spef_slow).tcl
 
 # $(call fill_spef,MODE_CORNER): the sign-off parasitics of the scene's corner
 fill_spef = $(FILL_RUN)/parasitics/$(spef_$(word 2,$(subst _, ,$(1)))).spef
@@ -686,48 +692,87 @@ $(3) OUT_DIR=$(FILL_DIR) $(FILL_TIMER) $(1) > $(FILL_DIR)/$(2) 2>&1 || (tail -20
 endef
 
 .PHONY: fill-coupling test-fill-coupling
-.PRECIOUS: $(FILL_DIR)/before_%.txt $(FILL_DIR)/clock_nets_%.txt $(FILL_DIR)/after_%.txt
+.PRECIOUS: $(FILL_DIR)/before_%.txt $(FILL_DIR)/after_%.txt $(FILL_DIR)/filled_%.spef
 
-fill-coupling: $(FILL_DIR)/fill_coupling.rst
-
-$(FILL_DIR)/lengths.csv: $(FILL_RUN)/layout/final.odb flow/fill_lengths.tcl
+# Fill rectangles, once the GDS is shown to hold the run's wiring
+$(FILL_DIR)/shapes.txt: $(FILL_GDS) $(FILL_RUN)/layout/final.def flow/fill_shapes.py
 	@mkdir -p $(@D)
-	$(call fill_timer,flow/fill_lengths.tcl,lengths.log,IN_DB=$<)
+	$(KLAYOUT) -zz -r flow/fill_shapes.py -rd gds_file=$< -rd def_file=$(word 2,$^) -rd shapes_file=$@.new \
+	  > $(FILL_DIR)/shapes.log 2>&1 || (tail -20 $(FILL_DIR)/shapes.log; false)
+	mv $@.new $@
+
+$(FILL_DIR)/settings.tcl: $(FILL_EXTRACTION) scripts/fill_coupling.py
+	@mkdir -p $(@D)
+	python3 scripts/fill_coupling.py settings --script $< --output $@
+
+# The extraction without fill must give sign-off's parasitics again
+$(FILL_DIR)/plain.spef: $(FILL_RUN)/layout/final.odb $(FILL_DIR)/settings.tcl flow/fill_extract.tcl
+	$(call fill_timer,flow/fill_extract.tcl,plain.log,IN_DB=$< SETTINGS=$(FILL_DIR)/settings.tcl SPEF=$@.new)
+	mv $@.new $@
+
+$(FILL_DIR)/filled.spef: $(FILL_RUN)/layout/final.odb $(FILL_DIR)/settings.tcl $(FILL_DIR)/shapes.txt flow/fill_extract.tcl
+	$(call fill_timer,flow/fill_extract.tcl,filled.log,IN_DB=$< SETTINGS=$(FILL_DIR)/settings.tcl \
+	  SHAPES=$(FILL_DIR)/shapes.txt FILL_NET=$(FILL_NET) SPEF=$@.new)
+	mv $@.new $@
+
+$(FILL_DIR)/added.tsv: $(FILL_DIR)/plain.spef $(FILL_DIR)/filled.spef scripts/fill_coupling.py
+	python3 scripts/fill_coupling.py added --signoff $(call fill_spef,x_slow) --plain $< --filled $(FILL_DIR)/filled.spef \
+	  --output $@
+
+# Each corner's copy takes sign-off's capacitance scale of that corner
+$(FILL_DIR)/filled_%.spef: $(FILL_DIR)/filled.spef $(FILL_DIR)/added.tsv
+	python3 scripts/fill_coupling.py spef --raw $< --like $(call fill_spef,x_$*) --output $@
 
 $(FILL_DIR)/before_%.txt: $(FILL_RUN)/layout/final.odb $(FILL_SCRIPTS)
 	@mkdir -p $(@D)
-	@test -f $(call fill_spef,$*) || (echo "$(call fill_spef,$*): missing"; false)
 	$(call fill_timer,flow/fill_coupling.tcl,before_$*.log,IN_DB=$< $(call scene_of,$*) PASS=before SPEF=$(call fill_spef,$*))
 
-$(FILL_DIR)/clock_nets_%.txt: $(FILL_DIR)/before_%.txt
-	@test -f $@
-
-# Copies of the parasitics: the bound on every data net, and on every clock net
-$(FILL_DIR)/%_data.spef: $(FILL_DIR)/clock_nets_%.txt $(FILL_DIR)/lengths.csv scripts/fill_coupling.py
-	python3 scripts/fill_coupling.py spef --spef $(call fill_spef,$*) --lengths $(FILL_DIR)/lengths.csv \
-	  --clock-nets $< --kind data --rules $(FILL_RULES) --output $@
-
-$(FILL_DIR)/%_clock.spef: $(FILL_DIR)/clock_nets_%.txt $(FILL_DIR)/lengths.csv scripts/fill_coupling.py
-	python3 scripts/fill_coupling.py spef --spef $(call fill_spef,$*) --lengths $(FILL_DIR)/lengths.csv \
-	  --clock-nets $< --kind clock --rules $(FILL_RULES) --output $@
-
-$(FILL_DIR)/after_%.txt: $(FILL_DIR)/%_data.spef $(FILL_DIR)/%_clock.spef $(FILL_DIR)/before_%.txt
+$(FILL_DIR)/after_%.txt: $(FILL_DIR)/before_%.txt $(FILL_DIR)/filled_slow.spef $(FILL_DIR)/filled_fast.spef
 	$(call fill_timer,flow/fill_coupling.tcl,after_$*.log,IN_DB=$(FILL_RUN)/layout/final.odb $(call scene_of,$*) \
-	  PASS=after DATA_SPEF=$(FILL_DIR)/$*_data.spef CLOCK_SPEF=$(FILL_DIR)/$*_clock.spef)
+	  PASS=after SPEF=$(FILL_DIR)/filled_$(word 2,$(subst _, ,$*)).spef)
 
-$(FILL_DIR)/fill_coupling.rst: $(foreach scene,$(FILL_SCENES),$(FILL_DIR)/after_$(scene).txt)
-	python3 scripts/fill_coupling.py report --dir $(FILL_DIR) --rules $(FILL_RULES) --lengths $(FILL_DIR)/lengths.csv \
-	  --spef $(call fill_spef,func_slow) --run $(FILL_RUN) --output $@
+# The verdict is read again on every call, so a failed report never stands
+# as an up-to-date target
+FILL_REPORT = python3 scripts/fill_coupling.py report --added $(FILL_DIR)/added.tsv --shapes $(FILL_DIR)/shapes.txt \
+  --settings $(FILL_DIR)/settings.tcl --run $(FILL_RUN) --gds $(FILL_GDS)
 
-# The step must stop on a net without a routed length and on a missing run
+fill-coupling: $(foreach scene,$(FILL_SCENES),$(FILL_DIR)/after_$(scene).txt) $(FILL_DIR)/added.tsv
+	$(FILL_REPORT) --dir $(FILL_DIR) --output $(FILL_DIR)/fill_coupling.rst
+
+# Each part of the step must stop on a bad input: extraction settings that
+# differ from sign-off's, a fill line that is not a rectangle, a GDS without
+# the run's wiring, a capacitance that is not a number, an extraction that
+# does not repeat sign-off's, a scene whose slack with fill is negative, and
+# a run that is not there
 FILL_BAD := $(FILL_DIR)/bad
 
-test-fill-coupling: $(FILL_DIR)/clock_nets_func_slow.txt $(FILL_DIR)/lengths.csv
-	@mkdir -p $(FILL_BAD)
-	grep -v '^drt: _040_ ' $(FILL_DIR)/lengths.csv > $(FILL_BAD)/lengths.csv
-	python3 scripts/fill_coupling.py spef --spef $(call fill_spef,func_slow) --lengths $(FILL_BAD)/lengths.csv \
-	  --clock-nets $< --kind clock --rules $(FILL_RULES) --output $(FILL_BAD)/clock.spef \
-	  2> $(FILL_BAD)/unmeasured.txt; test $$? -eq 2
-	grep '^ERROR .*net _040_ has no routed length' $(FILL_BAD)/unmeasured.txt
+test-fill-coupling: $(FILL_DIR)/shapes.txt $(FILL_DIR)/filled.spef $(FILL_DIR)/added.tsv \
+  $(foreach scene,$(FILL_SCENES),$(FILL_DIR)/after_$(scene).txt)
+	@mkdir -p $(FILL_BAD)/results
+	sed 's/^extract_parasitics .*/& -coupling_threshold 0.5/' $(FILL_EXTRACTION) > $(FILL_BAD)/extraction.tcl
+	python3 scripts/fill_coupling.py settings --script $(FILL_BAD)/extraction.tcl --output $(FILL_BAD)/settings.tcl \
+	  2> $(FILL_BAD)/settings.txt; test $$? -eq 2
+	grep "^ERROR .*differs from the one this step repeats, at 'extract_parasitics .*-coupling_threshold 0.5'" \
+	  $(FILL_BAD)/settings.txt
+	(head -100 $(FILL_DIR)/shapes.txt; echo 'Metal3 2000 1000 1000 3000') > $(FILL_BAD)/shapes.txt
+	! IN_DB=$(FILL_RUN)/layout/final.odb SETTINGS=$(FILL_DIR)/settings.tcl SHAPES=$(FILL_BAD)/shapes.txt \
+	  FILL_NET=$(FILL_NET) SPEF=$(FILL_BAD)/filled.spef $(FILL_TIMER) flow/fill_extract.tcl > $(FILL_BAD)/extract.log 2>&1
+	grep 'line 101: not a layer and a rectangle' $(FILL_BAD)/extract.log
+	awk '!moved && /^ *NEW Metal3 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ {$$5 += 5000; moved = 1} {print}' \
+	  $(FILL_RUN)/layout/final.def > $(FILL_BAD)/moved.def
+	! $(KLAYOUT) -zz -r flow/fill_shapes.py -rd gds_file=$(FILL_GDS) -rd def_file=$(FILL_BAD)/moved.def \
+	  -rd shapes_file=$(FILL_BAD)/moved.txt > $(FILL_BAD)/moved.log 2>&1
+	grep "^ERROR Metal3: .* of the database's wiring is not in" $(FILL_BAD)/moved.log
+	sed '0,/^\*D_NET \([^ ]*\) .*/s//*D_NET \1 lots/' $(FILL_DIR)/filled.spef > $(FILL_BAD)/filled.spef
+	python3 scripts/fill_coupling.py added --signoff $(call fill_spef,x_slow) --plain $(FILL_DIR)/plain.spef \
+	  --filled $(FILL_BAD)/filled.spef --output $(FILL_BAD)/added.tsv 2> $(FILL_BAD)/unread.txt; test $$? -eq 2
+	grep "^ERROR .*cannot read '\*D_NET .* lots'" $(FILL_BAD)/unread.txt
+	python3 scripts/fill_coupling.py added --signoff $(call fill_spef,x_slow) --plain $(FILL_DIR)/filled.spef \
+	  --filled $(FILL_DIR)/filled.spef --output $(FILL_BAD)/added.tsv 2> $(FILL_BAD)/repeat.txt; test $$? -eq 2
+	grep "^ERROR .*so the extraction does not repeat sign-off's" $(FILL_BAD)/repeat.txt
+	cp $(FILL_DIR)/before_*.txt $(FILL_DIR)/after_*.txt $(FILL_BAD)/results/
+	sed 's/^worst\tmax\t.*/worst\tmax\t-0.5/' $(FILL_DIR)/after_func_slow.txt > $(FILL_BAD)/results/after_func_slow.txt
+	$(FILL_REPORT) --dir $(FILL_BAD)/results --output $(FILL_BAD)/negative.rst > $(FILL_BAD)/negative.txt; test $$? -eq 1
+	grep '^FAIL func slow setup .* -> -0.500 ns' $(FILL_BAD)/negative.txt
 	! $(MAKE) --no-print-directory BUILD=$(FILL_BAD) FILL_RUN=$(FILL_BAD)/no_run fill-coupling > $(FILL_BAD)/no_run.txt 2>&1
-	grep 'No rule to make target .*no_run/layout/final.odb' $(FILL_BAD)/no_run.txt
+	grep 'No rule to make target .*no_run/' $(FILL_BAD)/no_run.txt

@@ -298,9 +298,11 @@ below remain open, each with its figure.
        the slow corner against 0.8 ns, so each input bit carries hold delay.
        Setup and hold of the input bus are met.
    * - Metal fill coupling
-     - The timing extraction does not see the fill, and a bound from its
-       keep-out alone does not show margin. The filled layout has not been
-       extracted.
+     - The timing extraction does not see the fill. Extracted again with the
+       fill of the final GDS as grounded metal, the layout misses setup by
+       0.069 ns in func and bist and hold by 0.057 ns in shift, both at the
+       slow corner on paths from the pixel input pins. Floating fill couples
+       less than that model.
    * - Slits in the supply pad joins
      - The PDK's extra DRC rules, run once on the GDS of run 11, find 8 supply
        pad joins wider than 30 um without slits (rules Slt.c.TM1 and

@@ -1,11 +1,10 @@
 # ============================================================================
-# fill_coupling.tcl  --  slack and clock arrivals with fill capacitance added
+# fill_coupling.tcl  --  slack of one scene without and with metal fill
 # ============================================================================
 
-# One mode and corner in each session, as in report_scene.tcl. The first pass
-# reads the sign-off parasitics and lists the clock nets of the mode. The
-# second reads the copy with the fill bound on every data net, then the copy
-# with it on every clock net.
+# One mode and corner in each session, loaded as sign-off loads them. PASS
+# before reads the sign-off parasitics, PASS after the extraction with fill,
+# and also times the endpoints that the first pass listed.
 source flow/libraries.tcl
 source flow/scenes.tcl
 
@@ -13,16 +12,37 @@ set mode   $::env(MODE)
 set corner $::env(CORNER)
 set scene  ${mode}_$corner
 
-read_db $::env(IN_DB)
+foreach file [list $::env(IN_DB) $::env(SPEF)] {
+  if {![file isfile $file]} {
+    error "missing input $file"
+  }
+}
+
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }
+read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The parasitics name their own hierarchy divider, which sign-off switches
+# to '|' when a flat name holds a slash
+set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(SPEF)] 1]
+sta::set_path_divider $divider
+read_spef $::env(SPEF)
+sta::set_path_divider /
 
 # ============================================================================
-# Queries
+# Records
 # ============================================================================
+
+# Tab-separated lines, since pin names hold brackets
+proc record {handle args} {
+  puts $handle [join $args \t]
+}
 
 proc endpoint {name} {
   set found [get_pins -quiet $name]
@@ -35,103 +55,62 @@ proc endpoint {name} {
   return $found
 }
 
-proc endpoint_slack {name side} {
-  set paths [find_timing_paths -to [endpoint $name] -path_delay $side -group_path_count 1]
-  if {![llength $paths]} {
-    error "no $side path to $name"
-  }
-  get_property [lindex $paths 0] slack
-}
-
-# Tab-separated lines, since pin names hold brackets
-proc record {handle args} {
-  puts $handle [join $args \t]
-}
-
-proc write_slack {handle} {
-  record $handle worst max [worst_slack -max]
-  record $handle worst min [worst_slack -min]
-}
-
-# Register and SRAM clock pins, and the source pins of generated clocks,
-# which time the forwarded panel clock
-proc clock_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-      lappend pins {*}[get_property $clock sources]
-    }
-  }
-  return $pins
-}
-
-proc write_arrivals {handle} {
-  foreach pin [clock_pins] {
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {$rise eq "" && $fall eq ""} continue
-    record $handle clock [get_full_name $pin] $rise $fall [get_property $pin slew_max]
-  }
-}
-
-set results [open $::env(OUT_DIR)/$::env(PASS)_$scene.txt w]
-
-# ============================================================================
-# Sign-off parasitics
-# ============================================================================
-
-if {$::env(PASS) eq "before"} {
-  read_spef $::env(SPEF)
-  write_slack $results
-
-  foreach side {max min} {
-    set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-    foreach path [lrange $paths 0 4] {
-      record $results endpoint $side [get_full_name [get_property $path endpoint]] [get_property $path slack]
-    }
-  }
-  write_arrivals $results
-
-  # Nets that carry a clock in this mode
-  set clock_nets {}
-  foreach pin [get_pins */*] {
-    if {[llength [get_property $pin clocks]]} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
-        dict set clock_nets [get_full_name $net] 1
+# Nets of a path from the launching clock's root on. Ports are passed over,
+# since their nets are named by the pins inside.
+proc path_nets {path_end} {
+  set nets {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[$pin is_top_level_port]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      set name [get_full_name $net]
+      if {$name ni $nets} {
+        lappend nets $name
       }
     }
   }
-  set handle [open $::env(OUT_DIR)/clock_nets_$scene.txt w]
-  puts $handle [join [dict keys $clock_nets] \n]
-  close $handle
+  return $nets
+}
+
+# Written under a temporary name, so that a session that stops leaves no results
+set output $::env(OUT_DIR)/$::env(PASS)_$scene.txt
+set results [open $output.new w]
+record $results worst max [worst_slack -max]
+record $results worst min [worst_slack -min]
+
+# ============================================================================
+# Worst endpoints and the nets of the worst paths
+# ============================================================================
+
+foreach side {max min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no $side path in $scene"
+  }
+  foreach path_end [lrange $ends 0 4] {
+    record $results endpoint $side [get_full_name [$path_end pin]] [get_property $path_end slack]
+  }
+  record $results path $side {*}[path_nets [lindex $ends 0]]
 }
 
 # ============================================================================
-# Fill bound on data nets, then on clock nets
+# Endpoints of the first pass
 # ============================================================================
 
 if {$::env(PASS) eq "after"} {
-  set before [open $::env(OUT_DIR)/before_$scene.txt]
-  set endpoints {}
-  foreach line [split [read $before] \n] {
+  set handle [open $::env(OUT_DIR)/before_$scene.txt]
+  foreach line [split [read $handle] \n] {
     set fields [split $line \t]
-    if {[lindex $fields 0] eq "endpoint"} {
-      lappend endpoints [lindex $fields 1] [lindex $fields 2]
+    if {[lindex $fields 0] ne "endpoint"} continue
+    lassign $fields - side name
+    set paths [find_timing_paths -to [endpoint $name] -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      error "no $side path to $name"
     }
+    record $results listed $side $name [get_property [lindex $paths 0] slack]
   }
-  close $before
-
-  read_spef $::env(DATA_SPEF)
-  write_slack $results
-  foreach {side name} $endpoints {
-    record $results endpoint $side $name [endpoint_slack $name $side]
-  }
-
-  # Arrival queries before a timing update crashed the timer, so update first
-  read_spef $::env(CLOCK_SPEF)
-  worst_slack -max
-  write_arrivals $results
+  close $handle
 }
 
 close $results
+file rename -force $output.new $output

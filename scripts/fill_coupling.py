@@ -1,31 +1,32 @@
 #!/usr/bin/env python3
 # ============================================================================
-# fill_coupling.py  --  metal fill capacitance bound against slack
+# fill_coupling.py  --  metal fill capacitance from extraction against slack
 # ============================================================================
 
 import argparse
-import math
 import re
 import statistics
 import sys
 from pathlib import Path
 
-# Rule-table layer numbers of the signal layers that get metal fill
-FILL_LAYERS = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5}
-OTHER_LAYERS = ("TopMetal1", "TopMetal2")
-
-# Fill keep-out from drawn metal on its own layer (fill_metal.py, and the
-# kit's MFil.c), in um; the bound is rounded up to BOUND_STEP, in fF/um
-KEEP_OUT = 0.42
-BOUND_STEP = 0.01
-
-# Nets at least this long, in um, for the check of extracted capacitance
-# per length against the bound
-LONG_NET_UM = 100.0
-
 MODES = ("func", "shift", "bist")
 CORNERS = ("slow", "fast")
 WORST_LISTED = 5
+LARGEST_LISTED = 10
+
+# The body of the sign-off extraction script, line by line, which
+# fill_extract.tcl repeats
+SIGNOFF_EXTRACTION = [
+    "read_db $::so::odb",
+    "dict for {layer ohms} $::so::cuts { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }",
+    "define_process_corner -ext_model_index 0 X",
+    "extract_parasitics -ext_model_file $::so::rules",
+    "write_spef $::so::spef",
+]
+
+# Two extractions of one database with the same settings agree to the digit;
+# this only absorbs the last printed digit
+SAME_CAPACITANCE = 1e-6
 
 
 class InputError(Exception):
@@ -33,317 +34,252 @@ class InputError(Exception):
 
 
 def plain(name):
-    """A net or pin name without escapes, as SPEF, DEF and the timer spell it differently."""
+    """A net name without escapes, as SPEF and the timer spell it differently."""
     return name.replace("\\", "")
 
 
-# ============================================================================
-# Bound per micron from the extraction rules
-# ============================================================================
-
-def read_bound(path):
-    """Capacitance per um of a wire in the densest environment of the extraction rules.
-
-    Each table row holds spacing, coupling and fringe capacitance per side of
-    the wire (in pF/um, i.e. fF/nm) and resistance, for one context of planes
-    above and below. With a neighbour on each side, the wire's total is twice
-    the sum of coupling and fringe. The dense case takes every table's first
-    row (the minimum spacing). Fill never comes closer than KEEP_OUT, and a
-    side that already has a nearer neighbour gains nothing from it, so the
-    fill case takes the row at the largest spacing not over KEEP_OUT. Both
-    are the highest over Metal1 to Metal5 and every context; resistance and
-    diagonal tables do not count.
-    """
+def read_text(path):
     try:
-        lines = Path(path).read_text().split("\n")
+        return Path(path).read_text()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}") from None
-    found = {"dense": None, "fill": None}
-    table = None
+
+
+# ============================================================================
+# Extraction settings of the sign-off run
+# ============================================================================
+
+def tcl_words(text):
+    """Words of a Tcl value that sign-off writes: one quoted word, or [list "a" "b" ...]."""
+    inner = re.fullmatch(r"\[list ((?:\"(?:[^\"\\]|\\.)*\"\s*)*)\]", text)
+    words = re.findall(r"\"((?:[^\"\\]|\\.)*)\"", inner.group(1) if inner else text)
+    if not inner and not re.fullmatch(r"\"(?:[^\"\\]|\\.)*\"", text):
+        raise ValueError(text)
+    return [re.sub(r"\\(.)", r"\1", word) for word in words]
+
+
+def write_settings(args):
+    lines = read_text(args.script).split("\n")
+    values = {}
+    body = []
+    inside = False
     for number, line in enumerate(lines, 1):
-        words = line.split()
-        if len(words) >= 3 and words[0] == "Metal" and words[2] in ("OVER", "UNDER"):
-            table = " ".join(words)
-            continue
-        if len(words) >= 2 and words[0] == "Metal":
-            table = None
-            continue
-        match = re.match(r"DIST count (\d+) width ([\d.]+)", line.strip())
-        if not match or table is None or int(match.group(1)) == 0:
-            continue
-        if int(table.split()[1]) not in FILL_LAYERS.values():
-            continue
-        rows = []
-        for row in range(number, number + int(match.group(1))):
+        match = re.fullmatch(r"set ::so::(\w+) (.*)", line)
+        if match and not inside:
             try:
-                spacing, coupling, fringe, _ = (float(value) for value in lines[row].split())
-            except (IndexError, ValueError):
-                raise InputError(f"{path} line {row + 1}: not a row of four numbers") from None
-            rows.append((row + 1, spacing, coupling, fringe))
-        near = [row for row in rows if row[1] <= KEEP_OUT + 1e-9]
-        if not near:
-            raise InputError(f"{path}: {table} has no row at {KEEP_OUT} um or closer")
-        for case, (row, spacing, coupling, fringe) in (("dense", rows[0]), ("fill", near[-1])):
-            per_um = 2 * (coupling + fringe) * 1e3
-            if found[case] is None or per_um > found[case]["per_um"]:
-                found[case] = {"per_um": per_um, "table": table, "line": row, "text": lines[row - 1].strip(),
-                               "spacing": spacing, "coupling": coupling * 1e3, "fringe": fringe * 1e3}
-    if found["fill"] is None:
-        raise InputError(f"{path}: no OVER or UNDER table of Metal1 to Metal5")
-    for case in found.values():
-        case["bound"] = math.ceil(case["per_um"] / BOUND_STEP - 1e-9) * BOUND_STEP
-    return found
-
-
-# ============================================================================
-# Routed lengths
-# ============================================================================
-
-def read_lengths(path):
-    """Routed length in um of each net, from the router's wire length report."""
-    try:
-        lines = Path(path).read_text().split("\n")
-    except OSError as error:
-        raise InputError(f"{path}: {error.strerror}") from None
-    header = lines[0].split() if lines else []
-    columns = {name: index for index, name in enumerate(header)}
-    wanted = ["net", "total_wl"] + [f"{layer}_wl" for layer in list(FILL_LAYERS) + list(OTHER_LAYERS)]
-    missing = [name for name in wanted if name not in columns]
-    if missing:
-        raise InputError(f"{path}: no column {', '.join(missing)}")
-    lengths = {}
-    for number, line in enumerate(lines[1:], 2):
-        words = line.split()
-        if not words:
-            continue
+                values[match.group(1)] = tcl_words(match.group(2))
+            except ValueError:
+                raise InputError(f"{args.script} line {number}: cannot read '{line}'") from None
+        elif line.startswith("if {[catch {"):
+            inside = True
+        elif line.startswith("}") and inside:
+            inside = False
+        elif inside and line.strip():
+            body.append(line.strip())
+    if body != SIGNOFF_EXTRACTION:
+        changed = next((line for line in body if line not in SIGNOFF_EXTRACTION), "a missing line")
+        raise InputError(f"{args.script}: the sign-off extraction differs from the one this step repeats, at "
+                         f"'{changed}'")
+    for key in ("rules", "cuts"):
+        if key not in values:
+            raise InputError(f"{args.script}: no ::so::{key}")
+    rules = values["rules"]
+    cuts = values["cuts"]
+    if len(rules) != 1 or len(cuts) % 2 or not cuts:
+        raise InputError(f"{args.script}: rules or cut resistances not as expected")
+    for word in rules + cuts:
+        if not re.fullmatch(r"[\w./+-]+", word):
+            raise InputError(f"{args.script}: '{word}' is not a plain word")
+    for ohms in cuts[1::2]:
         try:
-            name = plain(words[columns["net"]])
-            total = float(words[columns["total_wl"]])
-            others = sum(float(words[columns[f"{layer}_wl"]]) for layer in OTHER_LAYERS)
-        except (IndexError, ValueError):
-            raise InputError(f"{path} line {number}: not a length row") from None
-        if others > 0:
-            raise InputError(f"{path} line {number}: net {name} runs {others:g} um on the top metals, "
-                             "which the bound does not cover")
-        if name in lengths:
-            raise InputError(f"{path} line {number}: net {name} twice")
-        lengths[name] = total
-    if not lengths:
-        raise InputError(f"{path}: no nets")
-    return lengths
+            float(ohms)
+        except ValueError:
+            raise InputError(f"{args.script}: cut resistance '{ohms}' is not a number") from None
+    Path(args.output).write_text(f"set extraction_rules {rules[0]}\nset cut_resistance {{{' '.join(cuts)}}}\n")
+    print(f"{args.output}: rules {rules[0]}, {len(cuts) // 2} cut layers")
 
 
-def read_names(path):
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+def spef_totals(path):
+    """Header lines and the total capacitance of each net, in the file's unit, from a SPEF file."""
+    names = {}
+    header = {}
+    totals = {}
+    open_net = None
     try:
-        return {plain(line.strip()) for line in Path(path).read_text().split("\n") if line.strip()}
+        stream = open(path)
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}") from None
-
-
-# ============================================================================
-# Parasitics with the bound added
-# ============================================================================
-
-def spef_nets(path):
-    """Yields the header lines, then (name, lines) of each net, from a SPEF file."""
-    names = {}
-    with open(path) as stream:
-        header = []
-        for line in stream:
+    with stream:
+        for number, line in enumerate(stream, 1):
             if line.startswith("*D_NET"):
+                words = line.split()
+                if open_net is not None:
+                    raise InputError(f"{path} line {number}: net {open_net} has no *END")
+                try:
+                    if len(words) != 3:
+                        raise ValueError
+                    value = float(words[2])
+                except ValueError:
+                    raise InputError(f"{path} line {number}: cannot read '{line.strip()}'") from None
+                open_net = plain(names.get(words[1], words[1]))
+                if open_net in totals:
+                    raise InputError(f"{path} line {number}: net {open_net} twice")
+                totals[open_net] = value
+            elif line.startswith("*END"):
+                if open_net is None:
+                    raise InputError(f"{path} line {number}: *END outside a net")
+                open_net = None
+            elif not totals and open_net is None:
+                words = line.split()
+                if re.fullmatch(r"\*\d+", words[0] if words else ""):
+                    if len(words) != 2:
+                        raise InputError(f"{path} line {number}: cannot read '{line.strip()}'")
+                    names[words[0]] = words[1]
+                elif words and words[0] in ("*C_UNIT", "*DIVIDER"):
+                    header[words[0]] = line
+    if open_net is not None:
+        raise InputError(f"{path}: ends inside net {open_net}")
+    if not totals:
+        raise InputError(f"{path}: no *D_NET")
+    for key in ("*C_UNIT", "*DIVIDER"):
+        if key not in header:
+            raise InputError(f"{path}: no {key}")
+    return header, totals
+
+
+def write_corner(args):
+    """A copy of the extraction with the corner's capacitance scale and divider, as sign-off writes them."""
+    raw, _ = spef_totals(args.raw)
+    like, _ = spef_totals(args.like)
+    if raw["*C_UNIT"].split() != ["*C_UNIT", "1", "PF"]:
+        raise InputError(f"{args.raw}: capacitance unit is not 1 PF: {raw['*C_UNIT'].strip()}")
+    replaced = {raw[key]: like[key] for key in raw}
+    with open(args.raw) as source, open(args.output, "w") as output:
+        for line in source:
+            if line.startswith("*D_NET"):
+                output.write(line)
                 break
-            header.append(line)
-            words = line.split()
-            if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
-                names[words[0]] = words[1]
-        else:
-            raise InputError(f"{path}: no *D_NET")
-        yield header
-        net = [line]
-        for line in stream:
-            if line.startswith("*D_NET"):
-                if net:
-                    raise InputError(f"{path}: net {net[0].split()[1]} has no *END")
-                net = [line]
-            elif net:
-                net.append(line)
-                if line.startswith("*END"):
-                    key = net[0].split()[1]
-                    yield plain(names.get(key, key)), net
-                    net = None
-            elif line.strip():
-                raise InputError(f"{path}: line outside a net: {line.strip()}")
-        if net:
-            raise InputError(f"{path}: ends inside a net")
+            output.write(replaced.get(line, line))
+        for line in source:
+            output.write(line)
+    print(f"{args.output}: {like['*C_UNIT'].strip()}, {like['*DIVIDER'].strip()}")
 
 
-def add_capacitance(net, extra):
-    """The net's lines with extra ground capacitance spread over its nodes like its own."""
-    head = net[0].split()
-    caps = []
-    start = end = None
-    for index, line in enumerate(net):
-        if line.startswith("*CAP"):
-            start = index
-        elif start is not None and end is None and line.startswith("*"):
-            end = index
-        elif start is not None and end is None:
-            words = line.split()
-            if len(words) == 3:
-                caps.append((int(words[0]), words[1], float(words[2])))
-    ground = sum(value for _, _, value in caps)
-    if start is None or end is None or ground <= 0:
-        raise InputError(f"net {head[1]} has no ground capacitance to spread the bound over")
-    last = max(int(line.split()[0]) for line in net[start + 1:end] if line.split())
-    shares = [(node, value) for _, node, value in caps if value > 0]
-    added = [f"{last + offset} {node} {extra * value / ground:.6g}\n"
-             for offset, (node, value) in enumerate(shares, 1)]
-    head[2] = f"{float(head[2]) + extra:.6g}"
-    return [" ".join(head) + "\n"] + net[1:end] + added + net[end:]
-
-
-def write_spef(args):
-    bound = read_bound(args.rules)["fill"]["bound"]
-    lengths = read_lengths(args.lengths)
-    clock_nets = read_names(args.clock_nets)
-    seen = set()
-    loaded = 0
-    total = 0.0
+def write_added(args):
+    """Each net's capacitance without and with fill, once the extraction without fill matches sign-off's."""
+    _, signoff = spef_totals(args.signoff)
+    _, without = spef_totals(args.plain)
+    _, filled = spef_totals(args.filled)
+    for name, other in (("the sign-off parasitics", signoff), ("the extraction with fill", filled)):
+        extra = sorted(set(other) ^ set(without))
+        if extra:
+            raise InputError(f"{len(extra)} nets differ between the extraction without fill and {name}, "
+                             f"such as {extra[0]}")
+    worst = max(without, key=lambda net: abs(without[net] - signoff[net]))
+    if abs(without[worst] - signoff[worst]) > SAME_CAPACITANCE:
+        raise InputError(f"net {worst}: {without[worst]:g} pF extracted without fill, {signoff[worst]:g} in the "
+                         "sign-off parasitics, so the extraction does not repeat sign-off's")
     with open(args.output, "w") as output:
-        nets = spef_nets(args.spef)
-        header = next(nets)
-        output.writelines(header)
-        named = {plain(line.split()[1]) for line in header if re.match(r"\*\d+ \S+$", line.strip())}
-        for name, net in nets:
-            if name in seen:
-                raise InputError(f"{args.spef}: net {name} twice")
-            seen.add(name)
-            if (name in clock_nets) == (args.kind == "clock"):
-                if name not in lengths:
-                    raise InputError(f"{args.spef}: net {name} has no routed length in {args.lengths}")
-                if lengths[name] > 0:
-                    # pF in the file's own unit, so the corner's scale applies as to the extracted values
-                    extra = bound * lengths[name] * 1e-3
-                    net = add_capacitance(net, extra)
-                    loaded += 1
-                    total += extra
-            output.writelines(net + ["\n"])
-    # Port nets end at the bond pad without a wire, so the parasitics name them only
-    unknown = sorted(clock_nets - seen - named)
-    if unknown:
-        raise InputError(f"{args.spef}: {len(unknown)} clock nets not in the parasitics, such as {unknown[0]}")
-    unrouted = sorted(name for name, length in lengths.items() if length > 0 and name not in seen)
-    if unrouted:
-        raise InputError(f"{args.spef}: {len(unrouted)} routed nets not in the parasitics, such as {unrouted[0]}")
-    print(f"{args.output}: {bound:.2f} fF/um on {loaded} {args.kind} nets, {total:.2f} pF in the file's unit")
+        output.write("net\twithout_pf\twith_pf\n")
+        for net in sorted(without):
+            output.write(f"{net}\t{without[net]:.6g}\t{filled[net]:.6g}\n")
+    added = sum(filled.values()) - sum(without.values())
+    if added <= 0:
+        raise InputError(f"the fill adds {added:g} pF in all, so the extraction did not see it")
+    print(f"{args.output}: {len(without)} nets as in sign-off, fill adds {added:.3f} pF in all")
+
+
+def read_added(path):
+    lines = read_text(path).split("\n")
+    if lines[0] != "net\twithout_pf\twith_pf":
+        raise InputError(f"{path}: not a table of net capacitances")
+    added = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line:
+            continue
+        fields = line.split("\t")
+        try:
+            if len(fields) != 3:
+                raise ValueError
+            added[fields[0]] = (float(fields[1]) * 1e3, float(fields[2]) * 1e3)
+        except ValueError:
+            raise InputError(f"{path} line {number}: cannot read '{line}'") from None
+    return added
+
+
+def read_shapes(path):
+    """Count and area in mm2 of the fill rectangles on each layer."""
+    layers = {}
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}") from None
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            try:
+                x1, y1, x2, y2 = (int(word) for word in words[1:])
+                if x2 <= x1 or y2 <= y1:
+                    raise ValueError
+            except ValueError:
+                raise InputError(f"{path} line {number}: cannot read '{line.strip()}'") from None
+            count, area = layers.get(words[0], (0, 0))
+            layers[words[0]] = (count + 1, area + (x2 - x1) * (y2 - y1) * 1e-12)
+    if not layers:
+        raise InputError(f"{path}: no fill")
+    return layers
 
 
 # ============================================================================
 # Results
 # ============================================================================
 
-def read_results(path):
-    """Worst slacks, endpoint slacks and clock arrivals written by fill_coupling.tcl."""
-    result = {"worst": {}, "endpoints": {"max": [], "min": []}, "clock": {}}
-    try:
-        lines = Path(path).read_text().split("\n")
-    except OSError as error:
-        raise InputError(f"{path}: {error.strerror}") from None
-    for number, line in enumerate(lines, 1):
+def read_results(path, listed):
+    """Worst slacks, endpoints and worst-path nets written by fill_coupling.tcl."""
+    result = {"worst": {}, "endpoints": {"max": [], "min": []}, "listed": {}, "path": {}}
+    for number, line in enumerate(read_text(path).split("\n"), 1):
         fields = line.split("\t")
         try:
-            if fields[0] == "worst":
+            if fields[0] == "worst" and len(fields) == 3:
                 result["worst"][fields[1]] = float(fields[2])
-            elif fields[0] == "endpoint":
+            elif fields[0] == "endpoint" and len(fields) == 4:
                 result["endpoints"][fields[1]].append((fields[2], float(fields[3])))
-            elif fields[0] == "clock":
-                times = [float(value) if value else None for value in fields[2:5]]
-                result["clock"][fields[1]] = times
+            elif fields[0] == "listed" and len(fields) == 4 and listed:
+                result["listed"][(fields[1], fields[2])] = float(fields[3])
+            elif fields[0] == "path" and fields[1] in ("max", "min") and len(fields) > 2:
+                result["path"][fields[1]] = fields[2:]
             elif line.strip():
                 raise ValueError
         except (IndexError, KeyError, ValueError):
             raise InputError(f"{path} line {number}: cannot read '{line}'") from None
     if set(result["worst"]) != {"max", "min"}:
         raise InputError(f"{path}: no worst setup or hold slack")
-    if not result["clock"]:
-        raise InputError(f"{path}: no clock arrivals")
+    if set(result["path"]) != {"max", "min"} or not all(result["endpoints"].values()):
+        raise InputError(f"{path}: no worst setup or hold path")
     return result
 
 
-def clock_shift(before, after, name):
-    """Least and greatest change of late clock arrival, and the greatest change of clock slew."""
-    changes = []
-    slews = []
-    for pin, times in before["clock"].items():
-        if pin not in after["clock"]:
-            raise InputError(f"{name}: clock pin {pin} has no arrival with the bound on the clock nets")
-        for old, new in zip(times[:2], after["clock"][pin][:2]):
-            if (old is None) != (new is None):
-                raise InputError(f"{name}: clock pin {pin} gains or loses an edge")
-            if old is not None:
-                changes.append(new - old)
-        slews.append(after["clock"][pin][2] - times[2])
-    if set(after["clock"]) - set(before["clock"]):
-        raise InputError(f"{name}: clock pins appear with the bound on the clock nets")
-    return min(changes), max(changes), max(slews)
-
-
-def scene_bound(mode, corner, folder):
+def scene_result(mode, corner, folder):
     name = f"{mode}_{corner}"
-    before = read_results(folder / f"before_{name}.txt")
-    after = read_results(folder / f"after_{name}.txt")
-    lowest, highest, slew = clock_shift(before, after, name)
-
-    # Every clock net gets between none and all of its bound, so a launch
-    # and a capture pin can move apart by up to the greatest change, not
-    # only by the spread seen with the bound on every clock net.
-    shift = max(highest, 0.0) - min(lowest, 0.0)
-
-    after_slack = {}
-    for side in ("max", "min"):
-        for pin, slack in after["endpoints"][side]:
-            after_slack[(side, pin)] = slack
+    before = read_results(folder / f"before_{name}.txt", False)
+    after = read_results(folder / f"after_{name}.txt", True)
     endpoints = []
     for side in ("max", "min"):
         for pin, slack in before["endpoints"][side]:
-            if (side, pin) not in after_slack:
-                raise InputError(f"{name}: endpoint {pin} has no slack with the bound on the data nets")
-            data = after_slack[(side, pin)]
-            worst = data if side == "max" else min(slack, data)
+            if (side, pin) not in after["listed"]:
+                raise InputError(f"{name}: endpoint {pin} has no slack with fill")
             endpoints.append({"mode": mode, "corner": corner, "side": side, "pin": pin,
-                              "before": slack, "data": data, "bound": worst - shift})
-    return {
-        "mode": mode, "corner": corner,
-        "setup": before["worst"]["max"], "hold": before["worst"]["min"],
-        "setup_data": after["worst"]["max"], "hold_data": after["worst"]["min"],
-        "spread": highest - lowest, "lowest": lowest, "highest": highest, "shift": shift, "slew": slew,
-        "setup_bound": after["worst"]["max"] - shift,
-        "hold_bound": min(before["worst"]["min"], after["worst"]["min"]) - shift,
-        "clock_pins": len(before["clock"]), "endpoints": endpoints,
-    }
-
-
-def extracted_per_um(spef, lengths):
-    """Median and highest extracted capacitance per um of nets over LONG_NET_UM, in the file's unit."""
-    ratios = []
-    names = {}
-    unit = None
-    with open(spef) as stream:
-        for line in stream:
-            if line.startswith("*C_UNIT"):
-                unit = " ".join(line.split()[1:])
-            elif line.startswith("*D_NET"):
-                words = line.split()
-                name = plain(names.get(words[1], words[1]))
-                if lengths.get(name, 0) >= LONG_NET_UM:
-                    ratios.append((float(words[2]) * 1e3 / lengths[name], name))
-            elif line.startswith("*") and line[1:2].isdigit():
-                words = line.split()
-                if len(words) == 2:
-                    names[words[0]] = words[1]
-    if not ratios:
-        raise InputError(f"{spef}: no nets of {LONG_NET_UM:g} um or more")
-    return unit, statistics.median(value for value, _ in ratios), max(ratios), len(ratios)
+                              "before": slack, "after": after["listed"][(side, pin)]})
+    filled = [{"mode": mode, "corner": corner, "side": side, "pin": pin, "after": slack}
+              for side in ("max", "min") for pin, slack in after["endpoints"][side]]
+    return {"mode": mode, "corner": corner,
+            "setup": before["worst"]["max"], "hold": before["worst"]["min"],
+            "setup_after": after["worst"]["max"], "hold_after": after["worst"]["min"],
+            "path": after["path"], "endpoints": endpoints, "filled": filled}
 
 
 def table(lines, header, rows):
@@ -354,55 +290,59 @@ def table(lines, header, rows):
     lines.append("")
 
 
+def net_rows(nets, added):
+    rows = []
+    for net in nets:
+        if net not in added:
+            # Port nets that end at the bond pad carry no wire, so nothing was extracted
+            rows.append([f"``{net}``", "--", "--", "--"])
+            continue
+        without, filled = added[net]
+        rows.append([f"``{net}``", f"{without:.2f}", f"{filled:.2f}", f"{filled - without:+.2f}"])
+    return rows
+
+
 def write_report(args):
     folder = Path(args.dir)
-    cases = read_bound(args.rules)
-    dense, bound = cases["dense"], cases["fill"]
-    lengths = read_lengths(args.lengths)
-    unit, median, (highest, highest_net), counted = extracted_per_um(args.spef, lengths)
-    if highest > dense["per_um"]:
-        raise InputError(f"{args.spef}: net {highest_net} has {highest:.3f} fF/um extracted, over the "
-                         f"{dense['per_um']:.3f} of the rule table's densest case")
-    scenes = [scene_bound(mode, corner, folder) for mode in MODES for corner in CORNERS]
+    added = read_added(args.added)
+    shapes = read_shapes(args.shapes)
+    settings = read_text(args.settings)
+    rules = re.search(r"^set extraction_rules (\S+)$", settings, re.M)
+    if not rules:
+        raise InputError(f"{args.settings}: no extraction rules")
+    scenes = [scene_result(mode, corner, folder) for mode in MODES for corner in CORNERS]
     endpoints = [point for scene in scenes for point in scene["endpoints"]]
-    routed = sum(lengths.values())
 
-    def row_text(case):
-        return (f"{case['table']}, line {case['line']}: ``{case['text']}``, twice the sum of coupling "
-                f"{case['coupling']:.4f} and fringe {case['fringe']:.4f} fF/um per side")
+    changes = sorted((filled - without, net) for net, (without, filled) in added.items())
+    total_without = sum(without for without, _ in added.values())
+    total_added = sum(change for change, _ in changes)
+    relative = sorted((filled - without) / without for without, filled in added.values() if without > 0)
+    fallen = [(change, net) for change, net in changes if change < 0]
 
-    lines = [f".. Generated by scripts/fill_coupling.py (make fill-coupling), do not edit", "",
+    lines = [".. Generated by scripts/fill_coupling.py (make fill-coupling), do not edit", "",
              "Metal Fill Coupling", "===================", ""]
     lines += [
-        f"Sign-off extracts the routed database of ``{args.run}``, which holds no metal fill. The fill "
-        f"floats and keeps {KEEP_OUT} um from drawn metal on its own layer. Floating fill adds less "
-        "capacitance than grounded metal, and a side of a wire that already has a nearer neighbour gains "
-        "nothing from it. The capacitance that the fill adds is therefore below that of a wire with "
-        f"grounded neighbours at {KEEP_OUT} um on both sides and full planes above and below. The highest "
-        f"such case of the kit's extraction rules gives {bound['per_um']:.4f} fF/um ({row_text(bound)}), "
-        f"rounded up to {bound['bound']:.2f} fF/um. Capacitance in the rules is in pF/um, which was checked "
-        f"against the extracted nets: the {counted} nets longer than {LONG_NET_UM:g} um have a median of "
-        f"{median:.3f} and a maximum of {highest:.3f} fF/um, under the densest case of the rules, "
-        f"{dense['per_um']:.4f} fF/um at the minimum spacing ({row_text(dense)}).", "",
-        f"Each net gets the bound times its routed length ({routed / 1e3:.0f} mm in all) as ground "
-        "capacitance, spread over its nodes like its own ground capacitance. It is written in the file's "
-        "capacitance unit, so the corner's scale applies to it as to the extracted values. One copy of each "
-        "corner's parasitics has it on every data net of the mode and another on every clock net. Extra "
-        "data capacitance delays data, so the worst setup slack of the first copy stands, and hold takes "
-        "the lower of the sign-off and first-copy figures. Each clock net may get any part of its bound, "
-        "so a clock pin's late arrival moves by between nothing and its change in the second copy, and a "
-        "launch and a capture pin can move apart by the largest change of all (the clock shift). The shift "
-        "is taken off both setup and hold. The spread of the changes, which would apply only with the full "
-        "bound on every clock net, is listed for comparison.", "",
+        f"Sign-off extracts the routed database of ``{args.run}``, which holds no metal fill. Here the fill "
+        f"of ``{args.gds}`` (the kit's and the project's own, datatype 22) is added to a copy of that "
+        "database as rectangles of the ground net, and the copy is extracted with sign-off's own rules "
+        f"(``{Path(rules.group(1)).name}``), cut resistances and commands. The same extraction without "
+        f"fill gives every one of the {len(added)} nets exactly the capacitance of the sign-off parasitics. "
+        "Each corner's copy takes sign-off's capacitance scale for that corner. Every mode and corner is "
+        "then timed, as sign-off loads it, once with the sign-off parasitics and once with the filled ones.",
+        "",
+        "The fill rectangles on each layer are counted below.", "",
     ]
-    lines += ["The bound after fill is in the last two columns. Times are in ns.", ""]
+    table(lines, ["Layer", "Rectangles", "Area (mm2)"],
+          [[layer, f"{count}", f"{area:.3f}"] for layer, (count, area) in shapes.items()])
+
+    lines += ["The worst slack of each scene without and with fill follows. Setup stands for every late check "
+              "(setup, recovery, clock gating and output delay) and hold for every early one. Times are in ns.", ""]
     rows = []
     for scene in scenes:
-        rows.append([scene["mode"], scene["corner"], f"{scene['setup']:.3f}", f"{scene['hold']:.3f}",
-                     f"{scene['setup_data']:.3f}", f"{scene['spread']:.3f}", f"{scene['shift']:.3f}",
-                     f"{scene['slew']:.3f}", f"{scene['setup_bound']:.3f}", f"{scene['hold_bound']:.3f}"])
-    table(lines, ["Mode", "Corner", "Setup WNS", "Hold WNS", "Setup, data bound", "Clock spread",
-                  "Clock shift", "Clock slew change", "Setup after", "Hold after"], rows)
+        rows.append([scene["mode"], scene["corner"], f"{scene['setup']:.3f}", f"{scene['setup_after']:.3f}",
+                     f"{scene['setup_after'] - scene['setup']:+.3f}", f"{scene['hold']:.3f}",
+                     f"{scene['hold_after']:.3f}", f"{scene['hold_after'] - scene['hold']:+.3f}"])
+    table(lines, ["Mode", "Corner", "Setup", "Setup with fill", "Change", "Hold", "Hold with fill", "Change"], rows)
 
     lines += [f"The {WORST_LISTED} worst setup and hold endpoints over every mode and corner follow.", ""]
     rows = []
@@ -410,33 +350,57 @@ def write_report(args):
         worst = sorted((point for point in endpoints if point["side"] == side), key=lambda point: point["before"])
         for point in worst[:WORST_LISTED]:
             rows.append([label, f"``{point['pin']}``", f"{point['mode']} {point['corner']}",
-                         f"{point['before']:.3f}", f"{point['bound']:.3f}"])
-    table(lines, ["Check", "Endpoint", "Scene", "Slack", "After fill"], rows)
+                         f"{point['before']:.3f}", f"{point['after']:.3f}"])
+    table(lines, ["Check", "Endpoint", "Scene", "Slack", "With fill"], rows)
 
-    failed = [scene for scene in scenes if min(scene["setup_bound"], scene["hold_bound"]) < 0]
-    worst_setup = min(scenes, key=lambda scene: scene["setup_bound"])
-    worst_hold = min(scenes, key=lambda scene: scene["hold_bound"])
+    lines += [f"The {WORST_LISTED} worst setup and hold endpoints with fill follow.", ""]
+    rows = []
+    filled = [point for scene in scenes for point in scene["filled"]]
+    for side, label in (("max", "setup"), ("min", "hold")):
+        worst = sorted((point for point in filled if point["side"] == side), key=lambda point: point["after"])
+        for point in worst[:WORST_LISTED]:
+            rows.append([label, f"``{point['pin']}``", f"{point['mode']} {point['corner']}", f"{point['after']:.3f}"])
+    table(lines, ["Check", "Endpoint", "Scene", "With fill"], rows)
+
     lines += [
-        f"The lowest bound is {worst_setup['setup_bound']:+.3f} ns for setup ({worst_setup['mode']} "
-        f"{worst_setup['corner']}) and {worst_hold['hold_bound']:+.3f} ns for hold ({worst_hold['mode']} "
+        f"In all, the fill adds {total_added / 1e3:.2f} pF to the {total_without / 1e3:.1f} pF of the signal nets "
+        f"({100 * total_added / total_without:.1f}%), before the corner scale. Half of the nets gain "
+        f"{100 * statistics.median(relative):.1f}% or less, and 95% gain "
+        f"{100 * relative[int(0.95 * (len(relative) - 1))]:.1f}% or less. "
+        + (f"{len(fallen)} nets lose up to {-fallen[0][0]:.3f} fF, which was not studied further."
+           if fallen else "No net loses capacitance."), "",
+        f"The {LARGEST_LISTED} nets that gain most are listed below, in fF.", "",
+    ]
+    table(lines, ["Net", "Without fill", "With fill", "Added"],
+          net_rows([net for _, net in reversed(changes[-LARGEST_LISTED:])], added))
+
+    for side, label in (("max", "setup"), ("min", "hold")):
+        key = "setup_after" if side == "max" else "hold_after"
+        scene = min(scenes, key=lambda scene: scene[key])
+        lines += [f"The nets of the worst {label} path with fill ({scene['mode']} {scene['corner']}, "
+                  f"{scene[key]:+.3f} ns) are listed below in path order, in fF.", ""]
+        table(lines, ["Net", "Without fill", "With fill", "Added"], net_rows(scene["path"][side], added))
+
+    failed = [scene for scene in scenes if min(scene["setup_after"], scene["hold_after"]) < 0]
+    worst_setup = min(scenes, key=lambda scene: scene["setup_after"])
+    worst_hold = min(scenes, key=lambda scene: scene["hold_after"])
+    lines += [
+        f"With fill, the lowest slack is {worst_setup['setup_after']:+.3f} ns for setup ({worst_setup['mode']} "
+        f"{worst_setup['corner']}) and {worst_hold['hold_after']:+.3f} ns for hold ({worst_hold['mode']} "
         f"{worst_hold['corner']}), so the fill coupling "
         + ("fits inside the margin." if not failed else "does not fit inside the margin in every scene."), "",
-        "The clock slew change at the register pins is listed but not added to the bound. Pin capacitance "
-        "inside the cells and coupling between two signal wires through a fill shape are not counted.", "",
+        "The fill is drawn as grounded metal. On the mask it floats, which couples less to ground but lets "
+        "two signal wires couple through a fill shape; the extraction rules have no model of floating "
+        "metal. For hold the grounded fill is no strict bound either, because it slows the data as well as the "
+        "capture clock. Fill beside the pins inside standard cells is not counted, because the database holds their "
+        "pins as abstracts, nor is the project's Activ and GatPoly fill under Metal1.", "",
     ]
-    text = "\n".join(lines)
-    Path(args.output).write_text(text)
-
-    with open(Path(args.output).with_suffix(".txt"), "w") as stream:
-        stream.write("mode\tcorner\tcheck\tendpoint\tslack\tdata_bound\tafter_fill\n")
-        for point in endpoints:
-            stream.write(f"{point['mode']}\t{point['corner']}\t{'setup' if point['side'] == 'max' else 'hold'}\t"
-                         f"{point['pin']}\t{point['before']:.4f}\t{point['data']:.4f}\t{point['bound']:.4f}\n")
+    Path(args.output).write_text("\n".join(lines))
 
     for scene in scenes:
         verdict = "FAIL" if scene in failed else "PASS"
-        print(f"{verdict} {scene['mode']} {scene['corner']} setup {scene['setup']:.3f} -> {scene['setup_bound']:.3f} ns, "
-              f"hold {scene['hold']:.3f} -> {scene['hold_bound']:.3f} ns, clock shift {scene['shift']:.3f} ns")
+        print(f"{verdict} {scene['mode']} {scene['corner']} setup {scene['setup']:.3f} -> "
+              f"{scene['setup_after']:.3f} ns, hold {scene['hold']:.3f} -> {scene['hold_after']:.3f} ns")
     return 1 if failed else 0
 
 
@@ -445,36 +409,41 @@ def write_report(args):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Bounds the capacitance of the metal fill and its effect on slack.")
+    parser = argparse.ArgumentParser(description="Extracted metal fill capacitance and its effect on slack.")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    bound = commands.add_parser("bound", help="print the bound per um from the extraction rules")
-    bound.add_argument("--rules", required=True)
+    settings = commands.add_parser("settings", help="rules and cut resistances of the sign-off extraction")
+    settings.add_argument("--script", required=True, help="the sign-off run's extraction script")
+    settings.add_argument("--output", required=True)
 
-    spef = commands.add_parser("spef", help="write a copy of the parasitics with the bound added")
-    spef.add_argument("--spef", required=True)
-    spef.add_argument("--lengths", required=True, help="the router's wire length report")
-    spef.add_argument("--clock-nets", required=True, help="nets that carry a clock in the mode")
-    spef.add_argument("--kind", choices=("data", "clock"), required=True)
-    spef.add_argument("--rules", required=True)
-    spef.add_argument("--output", required=True)
+    corner = commands.add_parser("spef", help="a corner's copy of the extraction with fill")
+    corner.add_argument("--raw", required=True, help="the extraction with fill")
+    corner.add_argument("--like", required=True, help="sign-off's parasitics of the corner")
+    corner.add_argument("--output", required=True)
 
-    report = commands.add_parser("report", help="bound the slack of every mode and corner")
+    compare = commands.add_parser("added", help="each net's capacitance without and with fill")
+    compare.add_argument("--signoff", required=True, help="sign-off's parasitics of one corner")
+    compare.add_argument("--plain", required=True, help="the extraction without fill")
+    compare.add_argument("--filled", required=True, help="the extraction with fill")
+    compare.add_argument("--output", required=True)
+
+    report = commands.add_parser("report", help="slack of every mode and corner without and with fill")
     report.add_argument("--dir", required=True, help="folder of the timing results")
-    report.add_argument("--rules", required=True)
-    report.add_argument("--lengths", required=True)
-    report.add_argument("--spef", required=True, help="parasitics for the check of capacitance per length")
+    report.add_argument("--added", required=True)
+    report.add_argument("--shapes", required=True)
+    report.add_argument("--settings", required=True)
     report.add_argument("--run", required=True, help="the sign-off run, as named in the summary")
+    report.add_argument("--gds", required=True, help="the filled GDS, as named in the summary")
     report.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
-        if args.command == "bound":
-            for case, found in read_bound(args.rules).items():
-                print(f"{case}: {found['bound']:.2f} fF/um from {found['per_um']:.4f}, {found['table']}, "
-                      f"line {found['line']}: {found['text']}")
+        if args.command == "settings":
+            write_settings(args)
         elif args.command == "spef":
-            write_spef(args)
+            write_corner(args)
+        elif args.command == "added":
+            write_added(args)
         else:
             sys.exit(write_report(args))
     except (InputError, OSError) as error:
