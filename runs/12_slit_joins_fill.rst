@@ -114,7 +114,9 @@ layer was missing. The scripts now print the error and exit with status 1
 (commit 1c7225a). On a GDS without seal ring, both fill scripts stop with
 ``ERROR no seal ring in the layout`` and status 1; before the change the
 Activ fill passed that GDS. The merge script's check was not seen to fail.
-The layout of this run was built before that commit.
+The layout of this run was built before that commit. Its GDS, rebuilt
+with the mended scripts, is the same file (MD5 8d26524f0c39c635127558cfa397a0f7
+for both), so no check of those scripts had failed unseen on it.
 
 Not done: a model of floating fill; a fix of the scan-in paths for the fill;
 the release run, which is run 13.
