@@ -479,7 +479,11 @@ The fill rules are listed below.
      - Pad cells, bond pads, SRAMs and the seal ring
 
 The fill exists in the GDS only. Timing is extracted from the routed database,
-so the extraction does not see the fill and its coupling capacitance.
+so the sign-off extraction does not see the fill and its coupling capacitance.
+``make fill-coupling`` adds the fill of the final GDS to a copy of the
+database as grounded metal, extracts it as sign-off does, and times every
+mode and corner with it. Grounded fill couples more than the floating fill
+of the mask, so the figure errs on the high side.
 
 
 5. Power Grid and IR Budget
@@ -501,7 +505,10 @@ through the pad rails, which put most of the drop at the core edge (run 06).
 VDD has the outer ring and a TopMetal2 pin on its pad, so it joins on
 TopMetal2. A VSS pad has no TopMetal2 pin, so VSS joins on TopMetal1 across the
 VDD ring on the north and south, and on TopMetal2 on the east and west, with
-TopVia2 arrays onto the pad rail and the ring.
+TopVia2 arrays onto the pad rail and the ring. TopMetal1 and TopMetal2 wider
+than 30 um need slits (the PDK's rule Slt.c), so each join is drawn as strips
+of at most 28 um, 5 um apart. A gap never crosses one of the ring generator's
+own pad straps, which would leave a notch under the minimum spacing.
 
 The grid is given in the following table. Pitches are per VDD/VSS pair, and
 offsets are from the core edge.
@@ -522,7 +529,7 @@ offsets are from the core edge.
      - Via stacks to every followpin on the east and west sides
    * - Pad joins, one per supply pad, 3 um or more from the other net
      - TopMetal2 (VDD), TopMetal1 or TopMetal2 (VSS)
-     - up to 65 (VDD), 76 (VSS)
+     - strips of 13 to 28, 5 um apart
      - 
      - TopVia2 arrays of 10 x 10 um (5 x 5 cuts) every 12 um
    * - Ring to pad rails, east and west
