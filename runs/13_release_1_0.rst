@@ -116,5 +116,6 @@ worst paths of each mode and corner are in ``runs/13_worst_paths.rst``
   at scan data inputs fed from the pixel pins (run 12).
 
 Not checked in this run: the PDK's extra DRC rules and the stricter antenna
-deck, which ran on the same GDS in run 12; CI, which ran on a later commit
-(4122677) and passed 11 of 11 steps in 28 minutes.
+deck, which ran on the same GDS in run 12; CI, which ran on later commits:
+``.ci/run`` on clean clones with an empty HOME passed 11 of 11 steps on
+4122677 (28 minutes) and on 950ec11 (22 minutes).
