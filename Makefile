@@ -121,8 +121,8 @@ $(FINAL_DIR)/admiral.odb $(FINAL_DIR)/admiral.def: $(ECO_DIR)/eco.odb
 	@test -f $@
 
 # GDS: the repaired DEF with the kit's cell layouts, then seal ring, Activ
-# and GatPoly fill, the kit's metal fill, and metal fill of our own where
-# the kit's leaves density windows short
+# and GatPoly fill, no-fill shapes, the kit's metal fill, and metal fill of
+# our own where the kit's leaves density windows short
 $(FINAL_DIR)/merged.gds: $(FINAL_DIR)/admiral.def $(FINAL_DIR)/inputs.sha256
 	$(call merge_gds,$<,$@)
 
@@ -132,7 +132,37 @@ $(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds
 $(FINAL_DIR)/active.gds: $(FINAL_DIR)/sealed.gds
 	$(call active_fill,$<,$@)
 
-$(FINAL_DIR)/kit_fill.gds: $(FINAL_DIR)/active.gds
+# Clock and scan input wires get no-fill shapes before either metal fill
+$(FINAL_DIR)/no_fill.sha256: FORCE
+	$(call inputs_hash,flow/no_fill.tcl flow/no_fill.py flow/settings.tcl)
+
+$(FINAL_DIR)/no_fill.txt: $(FINAL_DIR)/admiral.odb $(FINAL_DIR)/no_fill.sha256
+	$(call layout,flow/no_fill.tcl,$(FINAL_DIR),no_fill.log,IN_DB=$< OUT_FILE=$@)
+
+$(FINAL_DIR)/blocked.gds: $(FINAL_DIR)/active.gds $(FINAL_DIR)/no_fill.txt
+	$(KLAYOUT) -zz -r flow/no_fill.py -rd input_file=$< -rd wires_file=$(word 2,$^) -rd output_file=$@ \
+	  > $(@:.gds=.log) 2>&1 || (tail -20 $(@:.gds=.log); false)
+
+# Failure cases: a database whose chains are not stitched, a wire that the
+# GDS does not hold, and a line on an unknown layer
+NO_FILL_BAD := $(FINAL_DIR)/no_fill_bad
+
+.PHONY: test-no-fill
+test-no-fill: $(FINAL_DIR)/active.gds $(FINAL_DIR)/no_fill.txt $(FLOORPLAN_DIR)/scan.odb
+	@mkdir -p $(NO_FILL_BAD)
+	! IN_DB=$(FLOORPLAN_DIR)/scan.odb OUT_FILE=$(NO_FILL_BAD)/unstitched.txt $(LAYOUT) flow/no_fill.tcl \
+	  > $(NO_FILL_BAD)/unstitched.log 2>&1
+	grep 'found 0 scan input paths, not 8' $(NO_FILL_BAD)/unstitched.log
+	awk 'NR == 1 {$$3 += 5; $$5 += 5} {print}' $(FINAL_DIR)/no_fill.txt > $(NO_FILL_BAD)/moved.txt
+	! $(KLAYOUT) -zz -r flow/no_fill.py -rd input_file=$< -rd wires_file=$(NO_FILL_BAD)/moved.txt \
+	  -rd output_file=$(NO_FILL_BAD)/moved.gds > $(NO_FILL_BAD)/moved.log 2>&1
+	grep '^ERROR .* of listed wire is not drawn' $(NO_FILL_BAD)/moved.log
+	(head -10 $(FINAL_DIR)/no_fill.txt; echo 'clock Metal9 1 1 2 2') > $(NO_FILL_BAD)/layer.txt
+	! $(KLAYOUT) -zz -r flow/no_fill.py -rd input_file=$< -rd wires_file=$(NO_FILL_BAD)/layer.txt \
+	  -rd output_file=$(NO_FILL_BAD)/layer.gds > $(NO_FILL_BAD)/layer.log 2>&1
+	grep "^ERROR .*:11: unreadable line 'clock Metal9 1 1 2 2'" $(NO_FILL_BAD)/layer.log
+
+$(FINAL_DIR)/kit_fill.gds: $(FINAL_DIR)/blocked.gds
 	$(call metal_fill,$<,$@)
 
 $(FINAL_DIR)/admiral.gds: $(FINAL_DIR)/kit_fill.gds

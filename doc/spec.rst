@@ -450,8 +450,13 @@ gates of section 11.2 at the roots of the register groups they enable.
 4.4 Metal Fill
 --------------
 
-The GDS is filled after the seal ring and the Activ and GatPoly fill, in two
-steps. The PDK's metal fill script runs first. The project's own fill
+The GDS gets its metal fill after the seal ring and the Activ and GatPoly
+fill. Clock wires and the scan input wires are first covered by no-fill
+shapes (``flow/no_fill.tcl`` lists their wires, ``flow/no_fill.py`` draws the
+shapes). Fill beside a clock wire moves the insertion delay that every port
+budget counts from, and the scan input paths from the vin_r pads must fit
+between setup in func and hold in shift (section 6.2). The PDK's metal fill
+script then runs, and leaves the no-fill shapes empty. The project's own fill
 (``flow/fill_metal.py``) then adds Metal1 to Metal5 fill in the gaps that the
 PDK's fill leaves, because some 800 um density windows stay short after it.
 The die is divided into tiles of 200 um, and the density windows of 800 um are
@@ -474,6 +479,10 @@ The fill rules are listed below.
    * - Space between fill shapes, the PDK's fill included
      - 0.6 um
    * - Keep-out from TRANS
+     - 1.0 um
+   * - Keep-out from clock and scan input wires, on their own layer
+     - 2.0 um
+   * - Keep-out from clock and scan input wires, on the layers above and below
      - 1.0 um
    * - Not filled
      - Pad cells, bond pads, SRAMs and the seal ring
@@ -717,6 +726,16 @@ and 5% OCV.
        shift mode the capture registers are clocked from the clk_core pad,
        about 3.0 ns after its port at the slow corner, which needs about
        0.8 ns of hold delay on the bus and has no budget of its own
+   * - Scan inputs
+     - The vin_r pins also feed the first register of each scan chain. In
+       func and bist that path keeps the bus's 6.5 ns input delay and the
+       crossing bound of one core period, so 10 - 6.5 - 0.72 - 0.39 = 2.3 ns
+       is left at the slow corner for wire and delay after the pad. In shift
+       the register is clocked about 3.0 ns after the clk_core port, so 3.0
+       + 0.05 - 0.26 - 1.0 - 0.24 = 1.55 ns of wire and delay is needed there
+     - Each scan input path between 1.55 and 2.3 ns of wire and delay at
+       the slow corner, and no fill beside its wires or the clock wires
+       (section 4.4)
    * - Output bus setup
      - Data and clk_vout pass identical pads, so 10 - 4.5 - 0.3 = 5.2 ns is
        left for clock to Q, wire and leaf skew
