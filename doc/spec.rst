@@ -441,7 +441,7 @@ and the clk_vout pad share one clock leaf, so the forwarded clock and the data
 see the same insertion delay. clk_vin enters on the west side in the middle of
 the input bus. The capture registers are placed at their pads and have a
 tree of their own from the shift-mode clock multiplexer beside the clk_vin
-pad, under 0.8 ns from the pad's core pin at the slow corner (section 6). The
+pad, under 2.0 ns from the pad's core pin at the slow corner (section 6). The
 FIFO write side has its own tree from the same multiplexer. clk_spi enters at
 the north with a small tree beside the SPI pads. The shift-mode clock
 multiplexers sit at the roots of the clk_vin and clk_spi trees, and the clock
@@ -717,15 +717,21 @@ and 5% OCV.
        T, for wire and hold delay
      - Capture registers beside the input pads
    * - Input bus hold
-     - 1.0 + 1.06 - 1.19 - 0.05 = 0.82 ns at the slow corner (0.89 ns at the
-       fast), less the register's hold time, is left for the clk_vin tree
-       from the pad's core pin without hold delay. The pad is common to clock
-       and data, so the budget is on the tree alone.
-     - clk_vin tree under 0.8 ns at the slow corner; each 0.1 ns over it
-       costs every input bit 0.1 ns of hold delay and of setup margin. In
-       shift mode the capture registers are clocked from the clk_core pad,
-       about 3.0 ns after its port at the slow corner, which needs about
-       0.8 ns of hold delay on the bus and has no budget of its own
+     - In func, 1.0 + 1.06 - 1.19 - 0.05 = 0.82 ns at the slow corner (0.89
+       ns at the fast), less the register's hold time, is left for the
+       clk_vin tree T from the pad's core pin, and the rest of T is made up
+       by hold delay. In shift the capture registers are clocked through the
+       clk_core pad and tree, which reach the clk_vin multiplexer about 0.7
+       ns later than clk_vin does at the slow corner (0.3 ns at the fast), so
+       shift needs about T - 0.1 ns of hold delay at the slow corner.
+     - The window sets no insertion limit on the tree, because T widens the
+       setup window and the hold delay alike. At the slow corner 1.6 + T -
+       (T - 0.1) = 1.7 ns is left for wire and 5% OCV, and OCV on the tree
+       and on its hold delay takes about 0.1 ns of it per ns of tree. The
+       tree is budgeted at 2.0 ns at the slow corner, with the capture
+       registers within 0.3 ns of one another. At the fast corner the tree
+       and the delay cells both shrink to about 0.43 of their slow delay, so
+       the delay chosen at the slow corner also holds there.
    * - Scan inputs
      - The vin_r pins also feed the first register of each scan chain. In
        func and bist that path keeps the bus's 6.5 ns input delay and the
