@@ -60,7 +60,7 @@ function automatic void mirror_write(input logic [6:0] address, input logic [15:
     return;
   mirror[address] = data & register_mask(address);
   if (address == REG_COEF_DATA3)
-    mirror[REG_COEF_ADDR] = {mirror[REG_COEF_ADDR][15:6], mirror[REG_COEF_ADDR][5:0] + 6'd1};
+    mirror[REG_COEF_ADDR] = {mirror[REG_COEF_ADDR][15:7], mirror[REG_COEF_ADDR][6:0] + 7'd1};
 endfunction
 
 // ============================================================================

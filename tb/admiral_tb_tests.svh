@@ -407,6 +407,11 @@ task automatic test_dr04();
   reg_expect(REG_COEF_DATA3, 16'h0F0F);
   expect_status(16'h0000, STATUS_COEF_PENDING | STATUS_COEF_DROP, "dr04 coefficient burst");
 
+  // COEF_ADDR counts on 7 bits, from the last vertical word into the horizontal SRAM
+  coef_write_run(1'b0, 6'd63, '{64'h1111_2222_3333_4444, 64'h5555_6666_7777_8888});
+  reg_expect(REG_COEF_ADDR, 16'h0041);
+  wait_coef_idle();
+
   // Sticky bits clear on a written 1 only
   monitor_stop();
   write_ctrl(CTRL_SOFT_RST_DP);
