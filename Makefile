@@ -132,6 +132,13 @@ $(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds
 $(FINAL_DIR)/active.gds: $(FINAL_DIR)/sealed.gds
 	$(call active_fill,$<,$@)
 
+# Failure case of the merge: a placed cell that no layout holds
+.PHONY: test-merge-gds
+test-merge-gds:
+	@mkdir -p $(FINAL_DIR)/merge_bad
+	! $(call merge_gds,tests/cases/merge_missing_cell/admiral.def,$(FINAL_DIR)/merge_bad/missing.gds)
+	grep '^ERROR cells without a layout: sg13g2_missing_1' $(FINAL_DIR)/merge_bad/missing.log
+
 # Clock and scan input wires get no-fill shapes before either metal fill
 $(FINAL_DIR)/no_fill.sha256: FORCE
 	$(call inputs_hash,flow/no_fill.tcl flow/no_fill.py flow/settings.tcl)
