@@ -12,8 +12,8 @@ Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
 drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
 programmed over SPI. Ports and registers are specified in the Admiral-SCL
 Interface Specification, and the position of every pad in the Admiral-SCL
-Pad Order. Figures below come from run 13 of the run records, the release
-1.0 run from a clean checkout of commit 5b073db (RTL of commit e7c8e70),
+Pad Order. Figures below come from run 14 of the run records, the release
+1.1 run from a clean checkout of commit 6df8634 (RTL of commit e7c8e70),
 unless another run is named. The sign-off command passes on that layout with
 the release bars, and the open items are in section 7.
 
@@ -21,7 +21,7 @@ the release bars, and the open items are in section 7.
 1. Die and Pad Ring
 ===================
 
-The die is square. Its size in run 13 is given below.
+The die is square. Its size in run 14 is given below.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ north, clk_core and the test pins on the south. Bond pad centers, pad cells
 and supply pairs are listed in the Admiral-SCL Pad Order, which the
 pad-order generator (``make pad-order``) writes from the flow settings and the
 routed layout after checking the order against the specification's rules.
-Its positions are those of the layout of run 13. No package or bond diagram
+Its positions are those of the layout of run 14. No package or bond diagram
 is part of the hand-off. vin_hs has a pad but is not
 used inside the chip.
 
@@ -67,7 +67,7 @@ drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
 
 Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
 testbench on the routed netlist: the power virus and the two busiest legal
-modes, full1600 and busy1440 (all on the layout of run 13). The pad cells are reported as one
+modes, full1600 and busy1440 (all on the layout of run 14). The pad cells are reported as one
 figure, not split between VDD and IOVDD, and the rest is drawn from VDD. IR
 drop is the static drop of each core rail at the workload's own power.
 
@@ -147,9 +147,11 @@ Specification, section 1.1, which the chip is signed off to. In short:
   and spi_miso settles within 30 ns of the rising edge into 10 pF.
 
 At the slow corner the clk_vin pad takes 1.19 ns from the port and its tree
-1.14 ns to 1.19 ns more to the input registers (section 7; figures of
-run 11, whose input bus is unchanged since). The input bus meets setup and
-hold at every corner in run 13.
+1.14 ns to 1.18 ns more to the input registers, within the specification's
+2.0 ns (Admiral-SCL Specification, section 6.2). Each input bit carries hold
+delay, which shift mode needs in any case. The worst input bit keeps 0.45 ns
+of setup slack in func and 0.83 ns of hold slack in shift at the slow corner
+(make input-bus on the layout of run 14).
 
 
 4. Resets
@@ -196,7 +198,7 @@ held at 0 in func and bist mode.
 --------
 
 Full scan covers every register except the SRAM contents, in 8 chains. Chain
-k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. In run 13 the chains
+k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. In run 14 the chains
 hold 638 and 639 flops, within the specification's 10 flops of each other.
 
 For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
@@ -205,7 +207,7 @@ are not used. scan_en at 1 shifts and at 0 captures. The tester drives the
 inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
 outputs 10 ns before the next one. The reset synchronizers pass rst_n
 straight through in shift mode, so rst_n must stay high while a pattern is
-shifted. The scan shift simulation of the run 13 netlist shifts all 8 chains
+shifted. The scan shift simulation of the run 14 netlist shifts all 8 chains
 in 3,195 cycles at 25 MHz.
 
 5.2 Memory BIST
@@ -225,7 +227,7 @@ started in one of two ways:
 
 BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
 (Admiral-SCL Interface Specification, section 4.2). The coefficients must be
-written again after a run. In run 13 the BIST simulation of the final netlist
+written again after a run. In run 14 the BIST simulation of the final netlist
 ended with DONE set and FAIL at 0.
 
 
@@ -270,7 +272,11 @@ each mode's constraints and each corner's parasitics.
 The corners are slow_1p08V_125C (1.08 V, 125 C), typ_1p20V_25C (1.2 V,
 25 C) and fast_1p32V_m40C (1.32 V, -40 C). Setup and hold are signed off at
 the slow and fast corners. The timing extraction does not see the metal fill
-(Admiral-SCL Specification, section 4.4).
+(Admiral-SCL Specification, section 4.4). Fill keeps 2 um from every clock
+wire and scan input wire on their own layer and 1 um on the layers above and
+below. Extracted again with the fill of the final GDS as grounded metal, the
+layout still meets setup and hold in every mode and corner (run 14), so the
+views without fill stand.
 
 The hand-off also includes the Admiral-SCL Pad Order, the IR regions of run 11
 in the run records, the Admiral-SCL Timing Report and the Admiral-SCL IR
@@ -280,8 +286,8 @@ Report.
 7. Open Items
 =============
 
-Every check of the sign-off command passes on release 1.0 (run 13), with
-the release bars. The items below remain open, each with its figure.
+Every check of the sign-off command passes on release 1.1 (run 14), with
+the release bars. The item below remains open, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +300,3 @@ the release bars. The items below remain open, each with its figure.
        the filters against 8.5 mW, though less than 1.25 times the virus
        power (228.9 mW). IR drop of every workload is within the limit
        (busy1440: VDD 0.324%, VSS 0.340%).
-   * - clk_vin tree
-     - 1.14 ns to 1.19 ns from the pad's core pin to the input registers at
-       the slow corner against 0.8 ns (run 11), so each input bit carries
-       hold delay.
-       Setup and hold of the input bus are met.
-   * - Metal fill coupling
-     - The timing extraction does not see the fill. Extracted again with the
-       fill of the final GDS as grounded metal, the layout misses setup by
-       0.069 ns in func and bist and hold by 0.057 ns in shift, both at the
-       slow corner, only at scan data inputs fed from the pixel input pins
-       (run 12). Floating fill couples less than that model.
