@@ -220,7 +220,8 @@ checkout's ``make gds``, MD5 9ad5aa29e94bb92ca4ab05e3d43f7409):
   (commit 291b8cf), and dr04 now writes across word 63 and expects 0x41. The
   release ran the earlier testbench. ``.ci/run`` on a clean clone of 291b8cf
   with an empty HOME passed 11 of 11 steps in 1,794 s, the sign-off
-  command's bench, mutant and coverage checks included.
+  command's bench, mutant and coverage checks included. It passed 11 of 11
+  again on c387693, the commit of this record, in 2,054 s.
 - The GDS merge's check had not been seen failing. ``make test-merge-gds``
   now shows it stopping on a placed cell without layout (commit 4fc9431).
 - Still not mended, as listed in run 11: the flow's SRAM clock pin query
