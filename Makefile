@@ -15,6 +15,7 @@ LEFS     := $(PLATFORM)/lef/sg13g2_stdcell.lef \
             $(SRAM_LEF)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
             $(SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 LEF_ARGS := $(addprefix --lef ,$(LEFS))
+PAD_LEF  := $(PLATFORM)/lef/sg13g2_io.lef
 
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -60,7 +61,8 @@ $(FLOORPLAN_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/floorplan.tcl flow/scan_swap.tcl scripts/floorplan_size.py $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(PLACE_DIR)/inputs.sha256: FORCE
-	$(call inputs_hash,flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/queries.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call inputs_hash,flow/global_place.tcl scripts/scan_order.py scripts/flowsettings.py flow/scan_stitch.tcl \
+	  flow/detail_place.tcl flow/queries.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(CTS_DIR)/inputs.sha256: FORCE
 	$(call inputs_hash,flow/clock_tree.tcl $(POST_PLACE) $(FLOW_COMMON) $(CONSTRAINTS))
@@ -93,8 +95,14 @@ $(FLOORPLAN_DIR)/scan.odb: $(FLOORPLAN_DIR)/floorplan.odb
 $(PLACE_DIR)/global_place.odb: $(FLOORPLAN_DIR)/scan.odb $(PLACE_DIR)/inputs.sha256
 	$(call layout,flow/global_place.tcl,$(PLACE_DIR),global_place.log,IN_DB=$<)
 
-$(PLACE_DIR)/scan_stitch.odb: $(PLACE_DIR)/global_place.odb
-	$(call layout,flow/scan_stitch.tcl,$(PLACE_DIR),scan_stitch.log,IN_DB=$<)
+# Chain membership and order from the global placement, then the stitch
+$(PLACE_DIR)/scan_order.txt: $(PLACE_DIR)/global_place.odb
+	python3 scripts/scan_order.py --def $(PLACE_DIR)/global_place.def --settings flow/settings.tcl $(LEF_ARGS) \
+	  --output $@.new > $(PLACE_DIR)/scan_order.log 2>&1 || (tail -20 $(PLACE_DIR)/scan_order.log; false)
+	mv $@.new $@
+
+$(PLACE_DIR)/scan_stitch.odb: $(PLACE_DIR)/global_place.odb $(PLACE_DIR)/scan_order.txt
+	$(call layout,flow/scan_stitch.tcl,$(PLACE_DIR),scan_stitch.log,IN_DB=$< SCAN_ORDER=$(PLACE_DIR)/scan_order.txt)
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/scan_stitch.odb
 	$(call layout,flow/detail_place.tcl,$(PLACE_DIR),place.log,IN_DB=$<)
@@ -224,18 +232,28 @@ layout-picture: $(FINAL_DIR)/admiral.odb flow/image.tcl
 # ============================================================================
 
 check-floorplan: $(PLACE_DIR)/place.odb
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl $(LEF_ARGS)
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl $(LEF_ARGS) --lef $(PAD_LEF)
 
 # The same targets on the routed layout
 check-floorplan-final: $(FINAL_DIR)/admiral.odb
-	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/admiral.def --settings flow/settings.tcl $(LEF_ARGS)
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/admiral.def --settings flow/settings.tcl $(LEF_ARGS) --lef $(PAD_LEF)
 
-# The check must fail, by its own findings, on a layout that misses the targets
+# The check must fail, by its own findings, on a layout that misses the
+# targets, and on one chain whose ends lie far from its pads
 test-check-floorplan:
 	@mkdir -p $(BUILD)
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_miss/placed.def --settings flow/settings.tcl \
-	  $(LEF_ARGS) > $(BUILD)/floorplan_miss.txt; test $$? -eq 1
+	  $(LEF_ARGS) --lef $(PAD_LEF) > $(BUILD)/floorplan_miss.txt; test $$? -eq 1
 	grep '^FAIL' $(BUILD)/floorplan_miss.txt
+	sed -e 's/^set scan_chains .*/set scan_chains 1/' -e 's/^set scan_wire_total .*/set scan_wire_total 5/' \
+	  flow/settings.tcl > $(BUILD)/scan_order_miss.tcl
+	python3 scripts/check_floorplan.py --def tests/cases/scan_order_miss/placed.def --settings $(BUILD)/scan_order_miss.tcl \
+	  $(LEF_ARGS) --lef $(PAD_LEF) > $(BUILD)/scan_order_miss.txt; test $$? -eq 1
+	grep '^pass  scan chains: lengths \[4\]' $(BUILD)/scan_order_miss.txt
+	grep '^FAIL  scan heads: .*\[2475\] um' $(BUILD)/scan_order_miss.txt
+	grep '^FAIL  scan tails: .*\[4403\] um' $(BUILD)/scan_order_miss.txt
+	grep '^FAIL  scan wiring: flop to flop 10.8 mm' $(BUILD)/scan_order_miss.txt
+	grep '^FAIL  scan longest hop: 4210 um' $(BUILD)/scan_order_miss.txt
 
 # ============================================================================
 # Netlist simulation: scan shift, reset from unknown, memory BIST

@@ -1263,11 +1263,49 @@ busy1440.
 
 Full scan covers all registers, in 8 chains balanced within 10 flops.
 Chain k (0 to 7) enters at the core side of the vin_r[k] pad and leaves at
-vout_r[k] through a multiplexer that shift mode selects. The chains are
-stitched by placement after the floorplan. In shift mode the clk_vin and
-clk_spi domains run on clk_core, the reset synchronizers pass rst_n through,
-and the soft resets and the spi_cs_n clear are held inactive, so a shifted
-pattern cannot clear a chain. The SRAM contents are not scanned.
+vout_r[k] through a multiplexer that shift mode selects. In shift mode the
+clk_vin and clk_spi domains run on clk_core, the reset synchronizers pass
+rst_n through, and the soft resets and the spi_cs_n clear are held inactive,
+so a shifted pattern cannot clear a chain. The SRAM contents are not scanned.
+
+The chains are stitched after global placement, in an order computed from
+the placed positions. The first register of chain k is the capture register
+of vin_r[k], which sits beside that pad, and its last is the output register
+of vout_r[k], which sits beside the shift multiplexer. The input pads lie on
+the north edge and the output pads on the south and east edges, so every
+chain crosses the core from north to south. The order is built in three
+steps:
+
+1. Each flop joins the chain whose straight line between its first and last
+   register passes nearest. A price on each chain is raised while it holds
+   more than its share, until every chain holds 638 or 639 flops.
+2. Each chain runs through its flops in strips 40 um high from the north,
+   each strip from the end nearer the strip before.
+3. Any stretch of a chain whose reversal shortens it is reversed, and a flop
+   moves to another chain where it adds less wire than it saves, with every
+   chain kept within 2 flops of its share. These moves repeat until none is
+   left.
+
+The floorplan check holds the stitched chains to the limits below, on the
+placed and on the routed layout. Distances are Manhattan, between cell
+centres. The longest hops lead into the output registers of vout_r[4] to
+vout_r[7]. These sit on the south edge below the line SRAMs, 0.4 to 0.6 mm
+from any other flop, and the chains reach them from their last flops further
+north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Limit
+   * - Head register from the core side of its scan input pad
+     - 100 um
+   * - Tail register from its shift multiplexer
+     - 100 um
+   * - Flop-to-flop wiring of all chains
+     - 120 mm
+   * - Longest flop-to-flop hop
+     - 1.8 mm
 
 11.2 Clock Gating
 -----------------

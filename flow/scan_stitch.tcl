@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl  --  eight scan chains stitched by placement
+# scan_stitch.tcl  --  eight scan chains stitched in a given order
 # ============================================================================
 
 source flow/libraries.tcl
@@ -77,41 +77,32 @@ if {[dict size $scan_out] != $scan_chains} {
 # Chain order
 # ============================================================================
 
-# Flops sorted top to bottom and cut into equal bands, one chain each; a
-# chain snakes through its band in strips of 40 um, from the north-west.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Membership and order come from the placement, written beforehand to
+# SCAN_ORDER as lines of chain number and flop name
+set chains [lrepeat $scan_chains {}]
+set listed [dict create]
+set order_file [open $::env(SCAN_ORDER)]
+while {[gets $order_file line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} continue
+  if {![regexp {^(\d+) (\S+)$} $line -> chain name] || $chain >= $scan_chains} {
+    error "scan order line not read: $line"
   }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    error "scan order names $name, which is no scan flop"
+  }
+  if {[dict exists $listed [$inst getName]]} {
+    error "scan order names $name twice"
+  }
+  dict set listed [$inst getName] $chain
+  lset chains $chain [concat [lindex $chains $chain] [list $inst]]
 }
-set flops [lsort -integer -decreasing -index 2 $flops]
-set count [llength $flops]
-set strip [expr {40 * [$block getDbUnitsPerMicron]}]
+close $order_file
 
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last  [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set band  [lrange $flops $first $last]
-  set top   [lindex $band 0 2]
-  set keyed {}
-  foreach flop $band {
-    set row [expr {($top - [lindex $flop 2]) / $strip}]
-    set x   [expr {$row % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
-    lappend keyed [list [lindex $flop 0] $row $x]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
+    error "scan order leaves out [$inst getName]"
   }
-  set ordered [lmap flop [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $flop 0}]
-
-  # No chain ends on a synchronizer's first stage: its output feeds the
-  # next stage alone
-  set end [expr {[llength $ordered] - 1}]
-  while {$end > 0 && [string match $sync_first_stages [[lindex $ordered $end] getName]]} {
-    incr end -1
-  }
-  set ordered [concat [lrange $ordered 0 [expr {$end - 1}]] [lrange $ordered [expr {$end + 1}] end] [list [lindex $ordered $end]]]
-  lappend chains $ordered
 }
 
 # ============================================================================

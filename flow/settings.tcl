@@ -71,5 +71,11 @@ set place_density      0.60
 set scan_chains        8
 set scan_balance       10
 
+# Chain wiring, Manhattan between cell centers (um, and mm for the total)
+set scan_head_distance 100
+set scan_tail_distance 100
+set scan_wire_total    120
+set scan_hop_longest   1800
+
 # First stages of the synchronizer wrappers, which no chain may end on
 set sync_first_stages  {*.stage*}

@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-from flowsettings import read_lef_sizes, read_settings
+from flowsettings import Layout, read_lef_sizes, read_settings
 
 SIDES = ("north", "east", "south", "west")
 
@@ -30,68 +30,6 @@ ALLOWED_SIDES = [
 ]
 
 PIN_EDGE = {"N": "south", "FS": "north", "W": "east", "E": "west", "S": "north", "FN": "south"}
-
-
-class Layout:
-    """The parts of a placed DEF that the checks need."""
-
-    def __init__(self, path):
-        text = Path(path).read_text()
-        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        die = [float(v) / self.dbu for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
-        self.die = die
-        self.rows = []
-        for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\S+)\s+(\S+)", text, re.M):
-            site, x, y, count, rows, step_x, step_y = match.groups()
-            self.rows.append((site, float(x) / self.dbu, float(y) / self.dbu, int(count), float(step_x) / self.dbu))
-        self.components = {}
-        section = self._section(text, "COMPONENTS")
-        for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
-            name, master, rest = match.groups()
-            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\S+)", rest)
-            if place:
-                status, x, y, orient = place.groups()
-                self.components[self._plain(name)] = (master, float(x) / self.dbu, float(y) / self.dbu, orient, status)
-            else:
-                self.components[self._plain(name)] = (master, None, None, None, "UNPLACED")
-        self.pins = collections.defaultdict(list)
-        section = self._section(text, "PINS")
-        for match in re.finditer(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", section, re.S):
-            name, _, rest = match.groups()
-            for place in re.finditer(r"\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest):
-                self.pins[self._plain(name)].append((float(place.group(1)) / self.dbu, float(place.group(2)) / self.dbu))
-        # Pad nets are special, since their pins sit on the bond pads
-        self.nets = {}
-        self.routed_layers = set()
-        for kind in ("SPECIALNETS", "NETS"):
-            section = self._section(text, kind)
-            for match in re.finditer(r"-\s+(\S+)(.*?);", section, re.S):
-                name, rest = match.groups()
-                terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
-                self.nets.setdefault(self._plain(name), []).extend((self._plain(inst), pin) for inst, pin in terms)
-                if kind == "NETS":
-                    self.routed_layers |= set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", rest))
-
-    @staticmethod
-    def _section(text, name):
-        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
-        return match.group(1) if match else ""
-
-    @staticmethod
-    def _plain(name):
-        return name.replace("\\", "")
-
-    def core(self):
-        x0 = min(row[1] for row in self.rows)
-        y0 = min(row[2] for row in self.rows)
-        x1 = max(row[1] + row[3] * row[4] for row in self.rows)
-        y1 = max(row[2] for row in self.rows) + 3.78
-        return x0, y0, x1, y1
-
-    def side_of(self, x, y):
-        x0, y0, x1, y1 = self.die
-        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
-        return min(distances, key=distances.get)
 
 
 class Checks:
@@ -209,7 +147,7 @@ def check_pins(layout, settings, checks):
 REPEATERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate", "sg13g2_dlyb")
 
 
-def check_chains(layout, settings, checks):
+def check_chains(layout, settings, sizes, checks):
     """Each chain from the core side of vin_r[k] to a scan output, through buffers."""
     chains = int(settings["scan_chains"])
     balance = int(settings["scan_balance"])
@@ -245,16 +183,17 @@ def check_chains(layout, settings, checks):
         return next((scan_input[n] for n in reach(net) if n in scan_input), None)
     flops = {n for n, c in layout.components.items() if c[0].startswith("sg13g2_sdf")}
 
-    lengths, seen, problems = [], set(), []
+    lengths, seen, problems, orders = [], set(), [], []
     for chain in range(chains):
         pad_net = core_net_of_input(layout, f"vin_r[{chain}]")
-        net, length, last = pad_net, 0, None
+        net, length, last, order = pad_net, 0, None, []
         while next_flop(net) and length <= len(flops):
             last = next_flop(net)
             if last in seen:
                 problems.append(f"chain {chain} meets {last} twice")
                 break
             seen.add(last)
+            order.append(last)
             length += 1
             net = output_of.get(last)
         ends = [inst for n in reach(net) for inst, pin in layout.nets.get(n, []) if "scan_tie" in inst and pin == "A"]
@@ -263,11 +202,57 @@ def check_chains(layout, settings, checks):
         if last and fnmatch.fnmatchcase(last, sync_pattern):
             problems.append(f"chain {chain} ends on the synchronizer stage {last}")
         lengths.append(length)
+        orders.append((order, ends[0] if ends else None))
     unchained = len(flops - seen)
     spread = max(lengths) - min(lengths) if lengths else 0
     checks.expect("scan chains", not problems and unchained == 0 and len(lengths) == chains,
                   f"lengths {lengths}, {unchained} flops outside the chains {problems[:3]}")
     checks.expect("scan balance", spread <= balance, f"longest minus shortest {spread}, at most {balance}")
+    if not problems and len(orders) == chains:
+        check_chain_wiring(layout, settings, sizes, orders, checks)
+
+
+def check_chain_wiring(layout, settings, sizes, orders, checks):
+    """Each chain's ends against its pads, and its flop-to-flop hops, all
+    Manhattan between cell centers."""
+    def center(inst):
+        x0, y0, x1, y1 = box_of(layout.components[inst], sizes)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    def distance(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    core = layout.core()
+    heads, tails, hops, longest = [], [], [], (0, None)
+    for chain, (order, buffer) in enumerate(orders):
+        pad = next(inst for inst, pin in layout.nets[core_net_of_input(layout, f"vin_r[{chain}]")] if pin == "p2c")
+        x0, y0, x1, y1 = box_of(layout.components[pad], sizes)
+        middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+        pad_side = (min(max(middle[0], x0), x1), min(max(middle[1], y0), y1))
+        heads.append(distance(pad_side, center(order[0])))
+
+        buffer_out = next(net for net, terms in layout.nets.items() if (buffer, "X") in terms)
+        mux = next(inst for inst, pin in layout.nets[buffer_out] if inst != buffer)
+        tails.append(distance(center(order[-1]), center(mux)))
+
+        for first, second in zip(order, order[1:]):
+            length = distance(center(first), center(second))
+            hops.append(length)
+            if length > longest[0]:
+                longest = (length, f"chain {chain} {first} to {second}")
+
+    head_limit = float(settings["scan_head_distance"])
+    tail_limit = float(settings["scan_tail_distance"])
+    total_limit = float(settings["scan_wire_total"])
+    hop_limit = float(settings["scan_hop_longest"])
+    checks.expect("scan heads", max(heads) <= head_limit,
+                  f"distance from scan input pad {[round(h) for h in heads]} um, at most {head_limit:g}")
+    checks.expect("scan tails", max(tails) <= tail_limit,
+                  f"distance to shift mux {[round(t) for t in tails]} um, at most {tail_limit:g}")
+    checks.expect("scan wiring", sum(hops) / 1000 <= total_limit,
+                  f"flop to flop {sum(hops) / 1000:.1f} mm over {len(hops)} hops, at most {total_limit:g} mm")
+    checks.expect("scan longest hop", longest[0] <= hop_limit,
+                  f"{longest[0]:.0f} um ({longest[1]}), at most {hop_limit:g}")
 
 
 def core_net_of_input(layout, port):
@@ -302,7 +287,7 @@ def main():
     check_utilization(layout, settings, sizes, checks)
     check_macros(layout, settings, sizes, checks)
     check_pins(layout, settings, checks)
-    check_chains(layout, settings, checks)
+    check_chains(layout, settings, sizes, checks)
     check_layers(layout, settings, checks)
 
     for line in checks.passed:
