@@ -253,7 +253,7 @@ test-check-floorplan:
 	grep '^FAIL  scan heads: .*\[2475\] um' $(BUILD)/scan_order_miss.txt
 	grep '^FAIL  scan tails: .*\[4403\] um' $(BUILD)/scan_order_miss.txt
 	grep '^FAIL  scan wiring: flop to flop 10.8 mm' $(BUILD)/scan_order_miss.txt
-	grep '^FAIL  scan longest hop: 4210 um' $(BUILD)/scan_order_miss.txt
+	grep '^FAIL  scan longest hop: 4210 um .*at most 1500' $(BUILD)/scan_order_miss.txt
 
 # ============================================================================
 # Netlist simulation: scan shift, reset from unknown, memory BIST

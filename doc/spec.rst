@@ -1283,15 +1283,16 @@ steps:
    each strip from the end nearer the strip before.
 3. Any stretch of a chain whose reversal shortens it is reversed, and a flop
    moves to another chain where it adds less wire than it saves, with every
-   chain kept within 2 flops of its share. These moves repeat until none is
-   left.
+   chain kept within 3 flops of its share. These moves repeat until none is
+   left. Wire over 400 um in one hop counts 11 times in them, so that the
+   moves fill long hops with flops on the way.
 
 The floorplan check holds the stitched chains to the limits below, on the
 placed and on the routed layout. Distances are Manhattan, between cell
-centres. The longest hops lead into the output registers of vout_r[4] to
-vout_r[7]. These sit on the south edge below the line SRAMs, 0.4 to 0.6 mm
-from any other flop, and the chains reach them from their last flops further
-north.
+centres. The longest hops leave the capture registers on the north edge and
+enter the output registers of vout_r[4] to vout_r[7] on the south edge,
+because the line SRAMs next to both hold no flops. The nearest flop of
+another chain is 0.6 mm from the output registers of vout_r[6] and vout_r[7].
 
 .. list-table::
    :header-rows: 1
@@ -1305,7 +1306,7 @@ north.
    * - Flop-to-flop wiring of all chains
      - 120 mm
    * - Longest flop-to-flop hop
-     - 1.8 mm
+     - 1.5 mm
 
 11.2 Clock Gating
 -----------------

@@ -75,7 +75,7 @@ set scan_balance       10
 set scan_head_distance 100
 set scan_tail_distance 100
 set scan_wire_total    120
-set scan_hop_longest   1800
+set scan_hop_longest   1500
 
 # First stages of the synchronizer wrappers, which no chain may end on
 set sync_first_stages  {*.stage*}

@@ -18,7 +18,9 @@ SCAN_FLOP = "sg13g2_sdf*"
 REPEATER = ("sg13g2_buf_*", "sg13g2_inv_*", "sg13g2_dlygate*")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "p2c", "L_HI", "L_LO"}
 STRIP = 40.0
-SLACK = 2
+SLACK = 3
+LONG_HOP = 400.0
+LONG_WEIGHT = 10.0
 
 
 class OrderError(Exception):
@@ -157,6 +159,13 @@ def hop(first, second):
     return np.abs(first - second).sum(-1)
 
 
+def weight(first, second):
+    """Hop length, with each um over LONG_HOP counted LONG_WEIGHT times
+    more, so that the moves fill long hops with flops on the way."""
+    length = hop(first, second)
+    return length + LONG_WEIGHT * np.maximum(0, length - LONG_HOP)
+
+
 def segment_distance(points, start, end):
     direction = end - start
     along = np.clip(((points - start) @ direction) / (direction @ direction), 0, 1)
@@ -215,13 +224,13 @@ def snake(points, flops, start, top):
 
 
 def two_opt(points, route):
-    """Reverses any stretch whose reversal shortens the chain; the ends stay."""
+    """Reverses any stretch whose reversal lowers the weighted length; the ends stay."""
     for _ in range(50):
         improved = False
         at = points[route]
         for i in range(len(route) - 3):
-            gain = (hop(at[i], at[i + 1]) + hop(at[i + 2:-1], at[i + 3:])
-                    - hop(at[i], at[i + 2:-1]) - hop(at[i + 1], at[i + 3:]))
+            gain = (weight(at[i], at[i + 1]) + weight(at[i + 2:-1], at[i + 3:])
+                    - weight(at[i], at[i + 2:-1]) - weight(at[i + 1], at[i + 3:]))
             j = int(np.argmax(gain))
             if gain[j] > 1e-6:
                 j += i + 2
@@ -234,8 +243,9 @@ def two_opt(points, route):
 
 
 def relocate(points, routes, targets):
-    """Moves single flops to the chain where they add least wire, keeping
-    every chain within SLACK of its count. Returns the number of moves."""
+    """Moves single flops to the chain where they add less weighted length
+    than they save, keeping every chain within SLACK of its count. Returns
+    the number of moves."""
     moves = 0
     for source in range(len(routes)):
         i = 1
@@ -244,14 +254,14 @@ def relocate(points, routes, targets):
             if len(route) <= targets[source] - SLACK:
                 break
             flop = points[route[i]]
-            saved = (hop(points[route[i - 1]], flop) + hop(flop, points[route[i + 1]])
-                     - hop(points[route[i - 1]], points[route[i + 1]]))
+            saved = (weight(points[route[i - 1]], flop) + weight(flop, points[route[i + 1]])
+                     - weight(points[route[i - 1]], points[route[i + 1]]))
             best = (1e-6, None, None)
             for target, other in enumerate(routes):
                 if target == source or len(other) >= targets[target] + SLACK:
                     continue
                 before, after = points[other[:-1]], points[other[1:]]
-                added = hop(before, flop) + hop(flop, after) - hop(before, after)
+                added = weight(before, flop) + weight(flop, after) - weight(before, after)
                 j = int(np.argmin(added))
                 if saved - added[j] > best[0]:
                     best = (saved - added[j], target, j)
