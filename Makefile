@@ -579,6 +579,41 @@ ir-hotspots:
 	python3 scripts/ir_hotspots.py --run $(IR_RUN) --def $(IR_DEF) --lef $(filter $(SRAM_LEF)/%,$(LEFS)) \
 	  $(if $(IR_EARLIER),--earlier $(IR_EARLIER)) --output $(IR_RUN)/ir_hotspots.rst
 
+# Clock cells, their power and drop in each TopMetal mesh cell of one
+# sign-off run
+.PHONY: clock-clusters hotspot-list
+
+CLOCK_CLUSTERS ?= $(IR_RUN)/clock_clusters.rst
+
+clock-clusters:
+	python3 scripts/clock_clusters.py --run $(IR_RUN) --def $(IR_DEF) --lef $(filter $(SRAM_LEF)/%,$(LEFS)) \
+	  $(if $(IR_EARLIER),--earlier $(IR_EARLIER)) --output $(CLOCK_CLUSTERS)
+
+# Hand-off list of the virus's hot spots before the grid fixes of run 10,
+# with the drop of a later sign-off run and its busy1440 comparison run.
+# HOTSPOT_AFTER names that run by number and commit.
+HOTSPOT_RUN    ?= $(BUILD)/signoff/admiral
+HOTSPOT_BUSY   ?= $(POWER_DIR)/busy1440
+HOTSPOT_BEFORE ?= run 06 (82ae605)
+HOTSPOT_AFTER  ?= run 14 (6df8634)
+HOTSPOT_FIX    ?= run 10 (a40db23)
+
+hotspot-list:
+	python3 scripts/hotspot_list.py --before runs/08_ir_hotspots.rst runs/11_ir_regions_virus.rst \
+	  --busy-before runs/11_ir_regions_busy1440.rst --run $(HOTSPOT_RUN) --busy-run $(HOTSPOT_BUSY) \
+	  --lef $(filter $(SRAM_LEF)/%,$(LEFS)) --before-name '$(HOTSPOT_BEFORE)' --after-name '$(HOTSPOT_AFTER)' \
+	  --fix-name '$(HOTSPOT_FIX)' --clock-trial runs/15_clock_spread_trial.rst --output doc/hotspots.rst
+
+# The list must fail on a run whose nodes miss the hot spots
+.PHONY: test-hotspot-list
+
+test-hotspot-list:
+	@mkdir -p $(BUILD)
+	python3 scripts/hotspot_list.py --before runs/08_ir_hotspots.rst runs/11_ir_regions_virus.rst --run $(IR_CASE) \
+	  --def $(IR_CASE)/layout.def --before-name before --after-name after --fix-name fix \
+	  --output $(BUILD)/hotspots_missed.rst > $(BUILD)/hotspots_missed.txt; test $$? -eq 1
+	grep '30 over the limit or without a node' $(BUILD)/hotspots_missed.txt
+
 # The script must fail on a drop over the limit, on a voltage file without
 # its Voltage column and on a missing current file
 IR_CASE    := tests/cases/ir_over_limit

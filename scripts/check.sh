@@ -36,7 +36,7 @@ step early      make BUILD="$BUILD" early
 step floorplan  make BUILD="$BUILD" check-floorplan test-check-floorplan check-pad-order test-pad-order
 step netlist    make BUILD="$BUILD" scan-sim reset-sim bist-sim test-netlist-sim
 step timeout    make BUILD="$BUILD" timeout-sim test-timeout-sim
-step reports    make BUILD="$BUILD" test-reports
+step reports    make BUILD="$BUILD" test-reports test-hotspot-list
 step seeds      make BUILD="$BUILD" reset-seeds test-reset-seeds
 step handoff    make BUILD="$BUILD" test-check-handoff
 

@@ -35,7 +35,7 @@ CLOCK_MIN_BUFFERS = 4
 MACRO_LAYER = "Metal5"
 
 SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clk_)")
 CLOCK_MASTERS = re.compile(r"^sg13g2_slgcp")
 
 
