@@ -554,7 +554,7 @@ signoff:
 # ============================================================================
 
 # The power virus, with the configuration's own workload, against the two
-# busiest legal modes, each in a sign-off run of its own, one at a time
+# busiest legal modes, each in a sign-off power and IR run of its own, side by side
 POWER_CONFIG      ?= signoff/admiral.toml
 POWER_DIR         ?= $(BUILD)/signoff/power
 VIRUS_WORKLOAD    ?=

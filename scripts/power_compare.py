@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import json
 import re
 import shlex
@@ -174,11 +175,14 @@ def main():
     own = tomllib.loads(Path(args.config).read_text()).get("vars", {}).get("workload", "")
     shown = [(name, plusargs or own) for name, plusargs in cases]
 
-    # One sign-off run at a time
+    # The workloads' power and IR runs side by side, each in a folder of its own
+    if not args.reuse:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(cases)) as pool:
+            runs = [pool.submit(run_power, args.config, plusargs, out / name, args.cores) for name, plusargs in cases]
+            for run in runs:
+                run.result()
     results, findings = {}, {}
     for name, plusargs in cases:
-        if not args.reuse:
-            run_power(args.config, plusargs, out / name, args.cores)
         try:
             results[name] = read_run(out / name)
         except (RunError, OSError, KeyError, ValueError) as error:
