@@ -88,6 +88,10 @@ set vout_ports [get_ports {vout_r[*] vout_g[*] vout_b[*] vout_de vout_hs vout_vs
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set spi_output [get_ports spi_miso]
 
+# Register names: synthesis keeps the units as modules (u_core/u_vin_fifo),
+# while the layout is flat with dotted names (u_core.u_vin_fifo).
+set unit [expr {[llength [get_cells -quiet u_core/u_vin_fifo]] ? "u_core/%s/" : "u_core.%s."}]
+
 # ============================================================================
 # Scan shift interfaces
 # ============================================================================
@@ -144,6 +148,12 @@ if {$mode ne "shift"} {
 if {$mode eq "flow"} {
   set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] [get_ports scan_en]
   set_input_delay -clock clk_core -min 1.0 [get_ports scan_en]
+
+  # The clk_vin and clk_spi registers run on clk_core only in shift, where
+  # the shift mode times their scan enable. Here it keeps the crossing bound
+  # of one core period into them, with no hold check.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_vin clk_spi}]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_vin clk_spi}]
 }
 
 # ============================================================================
@@ -160,22 +170,74 @@ set_false_path -hold -from [get_ports rst_n]
 # Crossings between the asynchronous clocks
 # ============================================================================
 
+# Each bound starts at the registers that launch its crossing, so ports and
+# other registers of the clock are not caught.
 if {$mode ne "shift"} {
-  # Pixel FIFO Gray pointers and status into the core: at most one period of
-  # skew between the bits, and no hold check across unrelated clocks.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_vin] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_vin] -to [get_clocks clk_core]
+  set fifo [format $unit u_vin_fifo]
+  set registers [format $unit u_reg_file]
+  set spi [format $unit u_spi_slave]
 
-  # Read pointer and the input soft reset into the input domain, bounded alike
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_vin]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_vin]
+  # Pixel FIFO into the core: the Gray write pointer, the write side's
+  # active flag and the overflow toggle, each into a two-stage synchronizer,
+  # and the 16 entries, read through the entry multiplexer. One clk_vin
+  # period bounds the skew between Gray bits, so the synchronized pointer is
+  # always one that was written. An entry launches on the edge that advances
+  # the pointer, and the reader uses it two core cycles after the pointer's
+  # first synchronizer stage, so one period leaves a whole core period.
+  set vin_to_core [get_cells [list ${fifo}write_gray\[* ${fifo}write_active\$* ${fifo}overflow_toggle\$* \
+    ${fifo}gen_entry*entry_value*]]
+  set_max_delay 10.0 -ignore_clock_latency -from $vin_to_core -to [get_clocks clk_core]
+  set_false_path -hold -from $vin_to_core -to [get_clocks clk_core]
 
-  # SPI holding register and request toggle: the word stands still for many
-  # periods around the synchronized toggle, so one core period bounds it.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+  # Read pointer, read-ready flag and the input soft reset bit into the input
+  # domain's synchronizers. The Gray read pointer moves at most once a core
+  # period, and the two flags are levels that hold for many periods.
+  set core_to_vin [get_cells [list ${fifo}read_gray\[* ${fifo}read_ready\$* ${registers}ctrl_reg*]]
+  set_max_delay 10.0 -ignore_clock_latency -from $core_to_vin -to [get_clocks clk_vin]
+  set_false_path -hold -from $core_to_vin -to [get_clocks clk_vin]
 
-  # SPI read data, held from the request until the turnaround clocks end
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+  # SPI request toggle and holding register into the core. The register is
+  # loaded with the toggle and stands still for 16 clk_spi periods, and the
+  # core reads it two core cycles after the toggle's first synchronizer
+  # stage, so one core period bounds it.
+  set spi_to_core [get_cells ${spi}req_*]
+  set_max_delay 10.0 -ignore_clock_latency -from $spi_to_core -to [get_clocks clk_core]
+  set_false_path -hold -from $spi_to_core -to [get_clocks clk_core]
+
+  # SPI read data and its toggle, which stand still for the 7 turnaround
+  # periods (350 ns) before the shift register loads them
+  set core_to_spi [get_cells ${registers}rsp_*]
+  set_max_delay 10.0 -ignore_clock_latency -from $core_to_spi -to [get_clocks clk_spi]
+  set_false_path -hold -from $core_to_spi -to [get_clocks clk_spi]
+}
+
+# ============================================================================
+# Scan data between the clocks
+# ============================================================================
+
+# The chains cross domains without lockup latches, and each starts at a
+# vin_r pin. Outside shift the scan data pins (SCD) are never sampled
+# (scan_en is 0 by case analysis in func and bist, and the flow mode leaves
+# the shift paths to the shift scenes), so these paths are false. Sign-off
+# still wants a bound on every path between clocks, so they get the 40 ns
+# shift period, in which the shift mode times them against clk_core. The
+# core's registers are all but those of clk_vin and clk_spi, because the
+# register query follows clk_core through the test clock multiplexers into
+# every domain.
+if {$mode ne "shift" && [llength [get_pins -quiet */SCD]]} {
+  set scan_other [get_pins -of_objects [all_registers -clock {clk_vin clk_spi} -cells] -filter "name == SCD"]
+  set other_names [dict create]
+  foreach pin $scan_other {
+    dict set other_names [get_full_name $pin] 1
+  }
+  set scan_core {}
+  foreach pin [get_pins */SCD] {
+    if {![dict exists $other_names [get_full_name $pin]]} {
+      lappend scan_core $pin
+    }
+  }
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_vin clk_spi}] -to $scan_core
+  set_false_path -hold -from [get_clocks {clk_vin clk_spi}] -to $scan_core
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to $scan_other
+  set_false_path -hold -from [get_clocks clk_core] -to $scan_other
 }

@@ -356,6 +356,86 @@ Three modes are constrained and signed off.
        vout_hs show done and fail. The SPI port works as in func mode, and
        BIST_START and the soft resets have no effect.
 
+3.6 Crossings and Timing Exceptions
+-----------------------------------
+
+Every path between the asynchronous clocks keeps a bound in func and bist, a
+set_max_delay with -ignore_clock_latency and no hold check. Each functional
+bound starts at the registers that launch its crossing, so the ports and the
+other registers of the launching clock are not caught by it. Shift runs every
+register on clk_core and needs none of them. The exceptions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 14 8 40
+
+   * - Exception
+     - From
+     - To
+     - Bound
+     - Reason
+   * - Pixel FIFO
+     - write_gray, write_active, overflow_toggle and the 16 entries
+       (clk_vin)
+     - clk_core
+     - 10 ns
+     - The Gray bits arrive within one clk_vin period of each other, so the
+       synchronized pointer is always one that was written. An entry is
+       launched on the edge that advances the pointer, and the read side
+       uses it two core cycles after the pointer's first synchronizer stage,
+       one whole core period after the bound.
+   * - FIFO read side
+     - read_gray, read_ready and the SOFT_RST_VIN bit of CTRL (clk_core)
+     - clk_vin
+     - 10 ns
+     - The Gray read pointer moves at most once a core period, and the two
+       flags are levels that hold for many periods.
+   * - SPI request
+     - req_toggle, req_write, req_addr and req_data (clk_spi)
+     - clk_core
+     - 10 ns
+     - The holding register is loaded with the toggle and holds for 16
+       clk_spi periods, and the core reads it two core cycles after the
+       toggle's first synchronizer stage.
+   * - SPI response
+     - rsp_data and rsp_toggle (clk_core)
+     - clk_spi
+     - 10 ns
+     - The response holds for the 7 turnaround periods (350 ns) before the
+       shift register loads it.
+   * - Scan data
+     - clk_vin and clk_spi (the vin_r pins included), and clk_core
+     - SCD pins of the other clocks' registers
+     - 40 ns
+     - The chains cross domains without lockup latches and start at the
+       vin_r pins. scan_en is 0 by case analysis, so SCD is never sampled
+       and the paths are false. Sign-off requires a bound on every path
+       between clocks, so they get the shift period, in which shift mode
+       times them against clk_core.
+   * - BIST flags
+     - done and fail_map of ``mbist``
+     - vout_de and vout_hs, func only
+     - none
+     - bist_mode is 0 in func, so the pins carry the core's vout_de and
+       vout_hs and the flags never change them. Synthesis builds each
+       output multiplexer with a consensus term (flag and core signal) that
+       has no select input, so case analysis alone cannot stop these paths,
+       and they are timed. No false path is set, because one inside a clock
+       needs a formal proof or a testbench assertion, and neither is made.
+   * - Reset release
+     - rst_n
+     - all
+     - 10 ns
+     - rst_n asserts asynchronously, and its release reaches the
+       synchronizers and the SPI logic within one core period.
+
+The layout's flow mode, which is func with scan_en free, carries the same
+exceptions, so that the repair never works on the scan data paths against
+the input bus budget. The scan paths get their repair in the shift scenes.
+In the flow mode scan_en also reaches the clk_vin and clk_spi registers,
+which run on clk_core only in shift, so it keeps a bound of one core period
+into them, with no hold check.
+
 
 4. Floorplan and Clocking
 =========================
@@ -734,14 +814,15 @@ and 5% OCV.
        the delay chosen at the slow corner also holds there.
    * - Scan inputs
      - The vin_r pins also feed the first register of each scan chain. In
-       func and bist that path keeps the bus's 6.5 ns input delay and the
-       crossing bound of one core period, so 10 - 6.5 - 0.72 - 0.39 = 2.3 ns
-       is left at the slow corner for wire and delay after the pad. In shift
-       the register is clocked about 3.0 ns after the clk_core port, so 3.0
-       + 0.05 - 0.26 - 1.0 - 0.24 = 1.55 ns of wire and delay is needed there
-     - Each scan input path between 1.55 and 2.3 ns of wire and delay at
-       the slow corner, and no fill beside its wires or the clock wires
-       (section 4.4)
+       func and bist that path carries no data, because scan_en is 0, and
+       keeps only the 40 ns bound of section 3.6, which leaves 40 - 6.5 =
+       33.5 ns after the bus's input delay. In shift the register is clocked
+       about 3.0 ns after the clk_core port, so 3.0 + 0.05 - 0.26 - 1.0 -
+       0.24 = 1.55 ns of wire and delay is needed there for hold, and setup
+       leaves 40 - 10 - 0.3 = 29.7 ns plus the clk_core latency
+     - Each scan input path has at least 1.55 ns of wire and delay at the
+       slow corner, set by shift hold alone, and no fill beside its wires or
+       the clock wires (section 4.4)
    * - Output bus setup
      - Data and clk_vout pass identical pads, so 10 - 4.5 - 0.3 = 5.2 ns is
        left for clock to Q, wire and leaf skew

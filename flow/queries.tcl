@@ -78,14 +78,16 @@ proc port_registers {pattern} {
   lsort -unique $found
 }
 
-# Clock pins of the SRAMs, functional and BIST
+# Clock pins of the SRAMs, functional and BIST, both ports of the line
+# SRAMs included. The database escapes the brackets of g_sram[N] in its
+# names, which the timer's names do not hold, so the escapes are dropped.
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     foreach term [$inst getITerms] {
       if {[string match *CLK [[$term getMTerm] getName]]} {
-        lappend pins [$inst getName]/[[$term getMTerm] getName]
+        lappend pins [string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]
       }
     }
   }

@@ -62,8 +62,10 @@ proc arrival_summary {label pins} {
     [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
 
+# The database escapes brackets in its names, which the timer's names do not
+# hold, as in sram_clock_pins
 proc clock_pins {registers} {
-  get_pins [lmap inst $registers {string cat [$inst getName] /CLK}]
+  get_pins [lmap inst $registers {string cat [string map {\\ {}} [$inst getName]] /CLK}]
 }
 
 puts $report ""
@@ -73,7 +75,7 @@ puts $report [arrival_summary "output launch" [clock_pins [port_registers vout_*
 puts $report [arrival_summary "spi ports" [clock_pins [port_registers spi_*]]]
 puts $report [arrival_summary "sram clock pins" [sram_clock_pins]]
 puts $report [arrival_summary "clk_vout pad input" [get_pins [[port_pad clk_vout] getName]/c2p]]
-puts $report [arrival_summary "all registers" [get_pins -filter "is_register_clock == true" *]]
+puts $report [arrival_summary "all registers" [all_registers -clock_pins]]
 close $report
 
 report_clock_latency -digits 3 >> $::env(OUT_DIR)/timing_${mode}_$corner.txt
@@ -95,7 +97,7 @@ report_checks -path_delay min -digits 3 >> $paths
 
 # The FIFO entries are written on clk_vin and read on clk_core. In shift mode
 # both clocks come from the test clock, so these capture paths are timed there.
-set fifo_clock_pins [get_pins -filter "is_register_clock == true" u_core.u_vin_fifo.gen_entry*/CLK]
+set fifo_clock_pins [get_pins u_core.u_vin_fifo.gen_entry*entry_value*/CLK]
 set handle [open $paths a]
 puts $handle "\nPaths from the input FIFO entries ([llength $fifo_clock_pins] clock pins)"
 close $handle

@@ -107,10 +107,37 @@ emit scene $mode $corner $::env(RUN_DB) $::env(SPEF)
 emit slack setup [format %.4f [worst_slack -max]]
 emit slack hold [format %.4f [worst_slack -min]]
 
+# Outside shift scan_en is 0, so the scan data pins (SCD) are never sampled
+# and their paths are left out of the functional worst paths. The scan
+# inputs, from the vin_r pins into the chain heads, are recorded apart.
+set functional [expr {$mode ne "shift"}]
 foreach {check label} {max setup min hold} {
-  set ends [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $check -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
   set rank 0
-  foreach path_end [lrange $ends 0 4] {
+  foreach path_end $ends {
+    if {$functional && [string match */SCD [get_full_name [$path_end pin]]]} continue
+    emit_path $label [incr rank] $path_end
+    if {$rank == 5} break
+  }
+}
+
+# ============================================================================
+# Scan inputs
+# ============================================================================
+
+set scan_data [get_pins -quiet */SCD]
+set vin_ports [get_ports {vin_r[*] vin_g[*] vin_b[*] vin_de vin_hs vin_vs}]
+foreach {check label} {max scan_setup min scan_hold} {
+  set ends {}
+  if {[llength $scan_data]} {
+    set ends [find_timing_paths -from $vin_ports -to $scan_data -path_delay $check -group_path_count 8 \
+      -endpoint_path_count 1 -sort_by_slack]
+  }
+  if {![llength $ends]} {
+    emit $label none
+  }
+  set rank 0
+  foreach path_end [lrange $ends 0 7] {
     emit_path $label [incr rank] $path_end
   }
 }

@@ -32,17 +32,34 @@ CLOCKS = ("clk_core", "clk_vin", "clk_spi")
 EXCEPTION_COMMANDS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
                       "set_clock_groups", "set_disable_timing")
 
-# Where each exception of the constraints is proven or asserted: the crossing
-# entries of the sign-off configuration, by the start of their register names,
-# and the simulations that exercise the crossing. An exception missing here
-# stops the report, so that a new one gets its proof named.
+# Where each exception of the constraints is proven or asserted, by its -from,
+# -through and -to objects: the crossing entries of the sign-off configuration, by the
+# start of their register names, and the simulations that exercise the
+# crossing. An exception missing here stops the report, so that a new one
+# gets its proof named.
 PROOFS = {
-    ("rst_n", ""): (["rst_n"], ["tb/admiral_tb_resets.svh", "tests/netlist/reset_tb.sv"]),
-    ("clk_vin", "clk_core"): (["u_core.u_vin_fifo."], ["tb/admiral_tb_video.svh"]),
-    ("clk_core", "clk_vin"): (["u_core.u_vin_fifo.", "u_core.u_reg_file.ctrl_reg"],
-                              ["tb/admiral_tb_video.svh", "tb/admiral_tb_resets.svh"]),
-    ("clk_spi", "clk_core"): (["u_core.u_spi_slave.req_"], ["tb/admiral_tb_spi.svh"]),
-    ("clk_core", "clk_spi"): (["u_core.u_reg_file.rsp_"], ["tb/admiral_tb_spi.svh"]),
+    ("rst_n", "", ""): (["rst_n"], ["tb/admiral_tb_resets.svh", "tests/netlist/reset_tb.sv"]),
+    ("$vin_to_core", "", "clk_core"): (["u_core.u_vin_fifo."], ["tb/admiral_tb_video.svh"]),
+    ("$core_to_vin", "", "clk_vin"): (["u_core.u_vin_fifo.", "u_core.u_reg_file.ctrl_reg"],
+                                      ["tb/admiral_tb_video.svh", "tb/admiral_tb_resets.svh"]),
+    ("$spi_to_core", "", "clk_core"): (["u_core.u_spi_slave.req_"], ["tb/admiral_tb_spi.svh"]),
+    ("$core_to_spi", "", "clk_spi"): (["u_core.u_reg_file.rsp_"], ["tb/admiral_tb_spi.svh"]),
+}
+
+# Exceptions that no crossing entry covers, with the argument that proves
+# them and the simulations that exercise the paths
+SCAN_DATA = ("scan_en is 0 by case analysis in func and bist, so the scan data pins are not sampled; the same "
+             "paths are timed in shift against clk_core")
+ARGUED = {
+    ("clk_vin clk_spi", "", "$scan_core"): (SCAN_DATA, ["tests/netlist/scan_shift_tb.sv"]),
+    ("clk_core", "", "$scan_other"): (SCAN_DATA, ["tests/netlist/scan_shift_tb.sv"]),
+    ("scan_en", "", "clk_vin clk_spi"): (
+        "the clk_vin and clk_spi registers run on clk_core only in shift, which times their scan enable",
+        ["tests/netlist/scan_shift_tb.sv"]),
+    ("$bist_flags", "", "vout_de vout_hs"): (
+        "test_mode is 00 by case analysis in func, so bist_mode is 0 and the pins carry the core's vout_de and "
+        "vout_hs whatever the flags do; the netlist equals the RTL by the sign-off equivalence check",
+        ["tb/admiral_tb_monitor.svh", "tests/netlist/bist_tb.sv"]),
 }
 
 
@@ -75,7 +92,8 @@ def number(text, where):
 def read_scene(path):
     if not path.is_file():
         raise InputError(f"{path}: missing")
-    scene = {"paths": {"setup": [], "hold": []}, "slack": {}, "worst": {}, "clocks": {}}
+    scene = {"paths": {"setup": [], "hold": []}, "scan": {"setup": None, "hold": None}, "slack": {}, "worst": {},
+             "clocks": {}}
     for line_number, line in enumerate(path.read_text().splitlines(), 1):
         where = f"{path}:{line_number}"
         fields = line.split("\t")
@@ -86,6 +104,12 @@ def read_scene(path):
             scene["slack"][rest[0]] = number(rest[1], where)
         elif kind in ("setup", "hold"):
             scene["paths"][kind].append(TimingPath(rest, where))
+        elif kind in ("scan_setup", "scan_hold"):
+            check = kind.removeprefix("scan_")
+            if rest == ["none"]:
+                scene["scan"][check] = scene["scan"][check] or []
+            else:
+                scene["scan"][check] = (scene["scan"][check] or []) + [TimingPath(rest, where)]
         elif kind.startswith(("loop_", "port_")):
             scene["worst"][kind] = None if rest == ["none"] else TimingPath(rest, where)
         elif kind == "clock":
@@ -106,6 +130,7 @@ def read_scene(path):
                 if f"port_{group}_{check}" not in scene["worst"]]
     if not scene["paths"]["setup"] or not scene["paths"]["hold"]:
         missing.append("worst paths")
+    missing += [f"scan_{check} record" for check in ("setup", "hold") if scene["scan"][check] is None]
     if missing:
         raise InputError(f"{path}: no {', '.join(missing)}")
     return scene
@@ -183,21 +208,27 @@ def port_budget(limits, sample, direction, mode):
 
 
 def mode_condition(condition):
-    """The modes for which an 'if' of the constraints holds."""
-    held = set()
-    for mode in MODES:
-        text = condition.replace("$mode", mode)
-        match = re.fullmatch(r'\s*(\w+)\s+(eq|ne)\s+"(\w+)"\s*', text)
-        inside = re.fullmatch(r"\s*(\w+)\s+in\s+\{([\w\s]+)\}\s*", text)
-        if match:
-            equal = match[1] == match[3]
-            if equal == (match[2] == "eq"):
-                held.add(mode)
-        elif inside:
-            if inside[1] in inside[2].split():
-                held.add(mode)
-        else:
-            raise InputError(f"unparsed mode condition: {condition}")
+    """The modes for which an 'if' of the constraints can hold. Of a condition
+    joined by &&, only the parts that test $mode are read."""
+    held = set(MODES)
+    for part in condition.split("&&"):
+        if "$mode" not in part:
+            continue
+        modes = set()
+        for mode in MODES:
+            text = part.replace("$mode", mode)
+            match = re.fullmatch(r'\s*(\w+)\s+(eq|ne)\s+"(\w+)"\s*', text)
+            inside = re.fullmatch(r"\s*(\w+)\s+in\s+\{([\w\s]+)\}\s*", text)
+            if match:
+                equal = match[1] == match[3]
+                if equal == (match[2] == "eq"):
+                    modes.add(mode)
+            elif inside:
+                if inside[1] in inside[2].split():
+                    modes.add(mode)
+            else:
+                raise InputError(f"unparsed mode condition: {condition}")
+        held &= modes
     return held
 
 
@@ -222,6 +253,9 @@ def read_exceptions(files):
             if opened:
                 stack.append(mode_condition(opened[1]) if "$mode" in opened[1] else set(MODES))
                 continue
+            if line.endswith("{") and not line.startswith("switch"):
+                stack.append(set(MODES))
+                continue
             if line == "}":
                 if stack:
                     stack.pop()
@@ -234,11 +268,24 @@ def read_exceptions(files):
     return found
 
 
+def objects(command, option):
+    """The objects of -from or -to: a variable, or the names of a get_ query."""
+    found = re.search(option + r"\s+(?:(\$\w+)|\[get_(?:ports|clocks|cells|pins)\s+(?:\{([^}]*)\}|(\S+?))\])", command)
+    if not found:
+        return ""
+    return found[1] or " ".join((found[2] or found[3]).split())
+
+
 def proof_of(command, crossings):
-    """The crossing entries and simulations behind one exception."""
-    source = re.search(r"-from\s+\[get_(?:ports|clocks)\s+(\w+)\]", command)
-    target = re.search(r"-to\s+\[get_(?:ports|clocks)\s+(\w+)\]", command)
-    key = (source[1] if source else "", target[1] if target else "")
+    """The crossing entries and simulations behind one exception, or the
+    argument that proves it."""
+    key = (objects(command, "-from"), objects(command, "-through"), objects(command, "-to"))
+    if key in ARGUED:
+        argument, tests = ARGUED[key]
+        for test in tests:
+            if not Path(test).is_file():
+                raise InputError(f"{test}: missing, named as the test of: {command}")
+        return f"{argument}; exercised in {', '.join(literal(test) for test in tests)}"
     if key not in PROOFS:
         raise InputError(f"no proof is named for the exception: {command}")
     prefixes, tests = PROOFS[key]
@@ -269,12 +316,17 @@ def path_key(path):
     return None if path is None else (path.slack, path.start, path.end)
 
 
+def run_name(args):
+    """The run as the text names it: its label, or the commit alone. Folders
+    of the machine that made the report are never named."""
+    return args.label or f"at commit {args.commit}"
+
+
 def write_report(args, scenes, limits, crossings, exceptions):
-    run = Path(args.run).resolve()
     lines = [
         ".. Generated by scripts/timing_report.py, do not edit",
         f".. Command: {args.command}",
-        f".. Run folder: {run}",
+        f".. Run: {run_name(args)}",
         f".. Commit: {args.commit}",
         "",
         "=========================",
@@ -288,7 +340,7 @@ def write_report(args, scenes, limits, crossings, exceptions):
     lines += [
         "Admiral-SCL is one flat level, ``admiral``, timed in three modes (func, shift and bist) at the",
         "slow and the fast corner of the PDK. Every figure below was measured with OpenROAD on the routed",
-        f"database of sign-off {args.label or f'run ``{run}``'}, with that run's extracted parasitics of each corner,",
+        f"database of sign-off {run_name(args)}, with that run's extracted parasitics of each corner,",
         "one corner in each timer session, the mode's own constraints, propagated clocks and on-chip",
         "variation from the constraints' derates. Slacks are in ns, and a negative slack is a violation.",
         "",
@@ -304,14 +356,16 @@ def write_report(args, scenes, limits, crossings, exceptions):
     worst_hold = min(scene["slack"]["hold"] for scene in scenes.values())
     verdict = "met" if worst_setup >= 0 and worst_hold >= 0 else "not met"
     lines += [f"Setup and hold are {verdict} in every mode and corner (worst setup {slack(worst_setup)} ns,",
-              f"worst hold {slack(worst_hold)} ns).", ""]
+              f"worst hold {slack(worst_hold)} ns). These figures cover every endpoint, the scan data pins included.", ""]
 
     # Worst paths
     lines += section("3. Worst Paths", "=")
     lines += [
         "Each table lists the five worst setup and the five worst hold endpoints of one mode and corner.",
+        "In func and bist scan_en is 0, so the scan data pins (SCD) are never sampled, and the paths into them",
+        "are left out here. The scan inputs are given in section 4, and the scan paths are timed in shift.",
         "The cells are those between the launching and the capturing register or port, in path order, with",
-        "repeats counted. A check named max delay is one of the exceptions of section 7.",
+        "repeats counted. A check named max delay is one of the exceptions of section 8.",
         "",
     ]
     index = 0
@@ -333,8 +387,34 @@ def write_report(args, scenes, limits, crossings, exceptions):
                            ["Check", "Rank", "Slack (ns)", "Start", "End", "Kind", "Cells"],
                            rows, [7, 5, 8, 24, 24, 8, 24])
 
+    # Scan inputs
+    lines += section("4. Scan Inputs", "=")
+    lines += [
+        "Scan chain k starts at the vin_r[k] pin, whose pad also feeds the input capture register. The",
+        "paths from the input pins into the scan data pins of the chain heads are given below, with the",
+        "worst of each mode and corner. In shift they are timed against clk_core with the tester's port",
+        "delays. In func and bist scan_en is 0, so they carry no data, and they keep only the bound of",
+        "the shift period that the constraints give every scan path between clocks, with no hold check.",
+        "",
+    ]
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            scan = scenes[(mode, corner)]["scan"]
+            for check in ("setup", "hold"):
+                paths = scan[check]
+                if not paths:
+                    rows.append([mode, corner, check, "not timed", 0, "", ""])
+                    continue
+                worst = paths[0]
+                rows.append([mode, corner, check, slack(worst.slack), len(paths), literal(short_name(worst.start)),
+                             literal(short_name(worst.end))])
+    lines += table("The worst scan input path of each mode, corner and check is listed below. Paths counts the "
+                   "chain heads that are timed, one path each.",
+                   ["Mode", "Corner", "Check", "Slack (ns)", "Paths", "Start", "End"], rows, [8, 8, 8, 10, 8, 20, 38])
+
     # Class loop
-    lines += section("4. Class Loop", "=")
+    lines += section("5. Class Loop", "=")
     lines += [
         "The class loop closes in one core cycle: the left and region registers of",
         "``u_core.u_class_decision`` give the class, which returns into them and drives the",
@@ -366,7 +446,7 @@ def write_report(args, scenes, limits, crossings, exceptions):
                   "period, and its slack is larger.", ""]
 
     # Clocks
-    lines += section("5. Clocks", "=")
+    lines += section("6. Clocks", "=")
     lines += [
         "Insertion is the rising arrival at the clock pin of every register and SRAM of a clock, measured",
         "from the clock's port without the OCV derates, so the clock pad is included. Skew is the spread",
@@ -408,7 +488,7 @@ def write_report(args, scenes, limits, crossings, exceptions):
                    rows)
 
     # Ports
-    lines += section("6. Port Timing", "=")
+    lines += section("7. Port Timing", "=")
     rows = []
     port_modes = [mode for mode in MODES if mode == "func" or not same_as(
         scenes, mode, "func", lambda scene: [path_key(path) for key, path in sorted(scene["worst"].items())
@@ -431,24 +511,35 @@ def write_report(args, scenes, limits, crossings, exceptions):
                     "Worst setup pin"], rows, [12, 6, 20, 8, 8, 8, 8, 22])
     if "bist" not in port_modes:
         lines += ["Mode bist gives the same port figures as func.", ""]
+    output_start = scenes[("func", "slow")]["worst"]["port_output_bus_setup"]
+    if output_start and "u_mbist." in output_start.start:
+        lines += [
+            f"In func the worst output setup path starts at ``{short_name(output_start.start)}``, although "
+            "bist_mode is 0 by case analysis there. The select is decoded from the test_mode pins, and synthesis "
+            "builds the multiplexers of vout_hs and vout_de as a sum of products with a consensus term (the "
+            "inverted BIST flag and the core's signal) that has no select input, so the constant cannot block "
+            "that term. With the select at 0 the pin follows the core's signal whatever the flag does, so the "
+            "path is false, but it is timed and met, since no formal proof or testbench assertion for a false "
+            "path inside one clock is made.", ""]
 
     # Exceptions
-    lines += section("7. Timing Exceptions", "=")
-    rows = [[literal(command), ", ".join(mode for mode in MODES if mode in modes), comment or "(no comment)",
+    lines += section("8. Timing Exceptions", "=")
+    rows = [[literal(command), ", ".join(mode for mode in MODES if mode in modes) or "layout only",
+             comment or "(no comment)",
              proof_of(command, crossings), f"``{file}``:{line}"]
             for file, line, command, modes, comment in exceptions]
     lines += table("Every timing exception of the constraints is listed below with the comment that gives its "
-                   "reason, quoted, and where the crossing behind it is proven.",
+                   "reason, quoted, and where the crossing behind it is proven. Layout only marks an exception of "
+                   "the flow mode alone, the func mode with scan_en free that the layout is repaired in.",
                    ["Exception", "Modes", "Reason", "Proof", "Source"], rows, [24, 8, 26, 30, 12])
     return "\n".join(lines) + "\n"
 
 
 def write_excerpt(args, scenes):
-    run = Path(args.run).resolve()
     lines = [
         ".. Generated by scripts/timing_report.py, do not edit",
         f".. Command: {args.command}",
-        f".. Run folder: {run}",
+        f".. Run: {run_name(args)}",
         f".. Commit: {args.commit}",
         "",
     ]
@@ -459,19 +550,20 @@ def write_excerpt(args, scenes):
                 for path in scenes[(mode, corner)]["paths"][check]:
                     rows.append([mode, corner, check, path.rank, slack(path.slack), literal(short_name(path.start)),
                                  literal(short_name(path.end))])
-    lines += table("The five worst setup and hold paths of each mode and corner are listed below.",
+    lines += table("The five worst functional setup and hold paths of each mode and corner are listed below "
+                   "(in func and bist without the scan data pins).",
                    ["Mode", "Corner", "Check", "Rank", "Slack (ns)", "Start", "End"], rows, [7, 7, 7, 5, 9, 32, 33])
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the hand-off timing report from the timer's records.")
-    parser.add_argument("--run", required=True, help="sign-off run folder that the timer read")
+    parser.add_argument("--run", required=True, help="sign-off run folder that the timer read, never printed")
     parser.add_argument("--scenes", nargs="+", required=True, help="timing_MODE_CORNER.tsv of each session")
     parser.add_argument("--limits", required=True, help="locked limits with the port budgets")
     parser.add_argument("--config", required=True, help="sign-off configuration with the crossing entries")
     parser.add_argument("--sdc", nargs="+", required=True, help="constraint files")
-    parser.add_argument("--label", help="name of the run in the text, the folder by default")
+    parser.add_argument("--label", help="name of the run in the text, the commit by default")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--command", required=True)
     parser.add_argument("--output", required=True)
