@@ -11,8 +11,9 @@ The architecture was reviewed against the requirements before design work
 began. Each finding below was shown with a concrete failing case, worked
 through the architecture step by step or recomputed from the PDK's files, and the architecture
 was then fixed. Findings DR-01 to DR-13 come from the review of the architecture,
-DR-14 to DR-18 from the same review of later changes to it, and DR-19 from a
-failing bench run.
+DR-14 to DR-18 from the same review of later changes to it, DR-19 from a
+failing bench run, and DR-20 to DR-26 from a read of release 1.1 and a
+rebuild of it from a clean checkout.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -258,3 +259,79 @@ The findings are listed below.
        clear, then a frame with no missed window.
      - Closed: dr01 passes, and fails with
        the lock frame output.
+   * - DR-20
+     - The stitch sorted each band by x with the strip only as a tie-break,
+       so every chain began at the east edge. Chain 0's first flop was
+       2.9 mm from its scan input pad, the placed chain wiring was 261 mm,
+       and the scan input wire of vin_r[2] set the func and bist worst
+       setup (+0.090 ns).
+     - Fails sign-off
+     - Each chain runs from the capture register of vin_r[k] to the output
+       register of vout_r[k] beside its shift multiplexer, in an order
+       computed from the placement (section 11.1).
+     - Floorplan check on the placed and routed layout (``make
+       check-floorplan``, ``make check-floorplan-final``), with limits on
+       head and tail distance, total and longest hop.
+     - Closed: the check fails on release 1.1 (heads 2.7 to 3.1 mm, tails
+       1.1 to 2.1 mm, 261 mm) and on a small case, and passes on the new
+       order (82 um, 8 to 19 um, 102 mm).
+   * - DR-21
+     - The clk_vin to clk_core bound of the pixel FIFO crossing also bound
+       the vin_r pins into the chain heads' scan data pins, which func and
+       bist never sample, and it set their worst setup path.
+     - Degrades margin
+     - Each crossing bound starts at the registers that launch its
+       crossing, and scan data between clocks gets the 40 ns shift period
+       (section 3.6).
+     - Sign-off timing, and an endpoint comparison of old and new
+       constraints (every cross-clock endpoint still bounded).
+     - Closed: func and bist setup +0.515 ns on release 1.1's layout.
+   * - DR-22
+     - In func the worst output setup path started at a BIST fail flag,
+       although bist_mode is 0 by case analysis.
+     - Degrades margin
+     - None in the layout. Synthesis builds the output multiplexer with a
+       consensus term that has no select input. The path is logically
+       false, and it stays timed because no formal proof is made.
+     - Timing Report, section 7.
+     - Closed: explained, and met (+1.38 ns).
+   * - DR-23
+     - The SRAM clock-pin, register and FIFO queries of the reports missed
+       every line SRAM and register under a bracketed name when run in
+       OpenROAD, whose names lack the database's escapes (4 of 36 SRAM
+       clock pins, no register clock pin).
+     - Degrades margin
+     - The queries drop the escapes. The layout tool had found all 36 pins,
+       so the repairs were not affected.
+     - Scene reports in both tools: 36 SRAM clock pins and 5,127 register
+       clock pins.
+     - Closed.
+   * - DR-24
+     - The flow's own func report showed -1.35 ns on the scan input paths
+       where sign-off showed +0.090 ns.
+     - Degrades margin
+     - None needed. The flow's extraction puts 1.62 pF on each port-to-pad
+       net, while sign-off writes no parasitics for those nets and sees
+       only the pad's 0.22 pF pin. The board driver and pad then take
+       about 1.5 ns longer in the flow's report.
+     - The same session with each parasitics file.
+     - Closed: explained, and the flow's reports stay pessimistic on
+       every input-port path.
+   * - DR-25
+     - The hot-spot lists gave each region's cause and earlier drop but no
+       fix, and no hand-off document said whether clock buffers were
+       spread.
+     - Blocks a requirement
+     - A hand-off hot-spot list (``doc/hotspots.rst``) with each hot spot's
+       cause, fix and later drop, and the clock-buffer spreading trial
+       with its figures.
+     - ``make hotspot-list``, which fails on a run whose nodes miss the
+       hot spots (``make test-hotspot-list``).
+     - Closed: every hot spot within the limit after the fixes.
+   * - DR-26
+     - Generated reports and run records named machine-local folders as
+       their run.
+     - Degrades margin
+     - Reports and records name the run by number and commit.
+     - Report headers.
+     - Closed.
