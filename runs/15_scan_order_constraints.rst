@@ -9,6 +9,13 @@ Run 15 is the layout flow of commit ff253c6 from synthesis to GDS
 (``make synth floorplan place cts global-route route eco gds``). It brings a
 new scan chain order and scoped crossing bounds. The RTL is unchanged.
 
+.. image:: ../doc/images/admiral_layout.png
+   :width: 320px
+   :alt: routed layout of run 15
+
+The picture above was drawn from run 15's routed database
+(``make layout-picture``). It shows no fill.
+
 1. Scan chain order
 -------------------
 
