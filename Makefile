@@ -765,7 +765,7 @@ FILL_DIR      := $(BUILD)/fill_coupling
 FILL_NET      := VSS
 FILL_SCENES   := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
 FILL_TIMER    := openroad -no_splash -threads 4 -exit
-FILL_SCRIPTS  := flow/fill_coupling.tcl flow/libraries.tcl flow/scenes.tcl $(CONSTRAINTS)
+FILL_SCRIPTS  := flow/fill_coupling.tcl flow/libraries.tcl flow/scenes.tcl flow/settings.tcl $(CONSTRAINTS)
 spef_slow     := slow_1p08V_125C
 spef_fast     := fast_1p32V_m40C
 
@@ -832,8 +832,8 @@ fill-coupling: $(foreach scene,$(FILL_SCENES),$(FILL_DIR)/after_$(scene).txt) $(
 # Each part of the step must stop on a bad input: extraction settings that
 # differ from sign-off's, a fill line that is not a rectangle, a GDS without
 # the run's wiring, a capacitance that is not a number, an extraction that
-# does not repeat sign-off's, a scene whose slack with fill is negative, and
-# a run that is not there
+# does not repeat sign-off's, a scene whose slack with fill is negative, a
+# scene without its scan input paths, and a run that is not there
 FILL_BAD := $(FILL_DIR)/bad
 
 test-fill-coupling: $(FILL_DIR)/shapes.txt $(FILL_DIR)/filled.spef $(FILL_DIR)/added.tsv \
@@ -864,5 +864,9 @@ test-fill-coupling: $(FILL_DIR)/shapes.txt $(FILL_DIR)/filled.spef $(FILL_DIR)/a
 	sed 's/^worst\tmax\t.*/worst\tmax\t-0.5/' $(FILL_DIR)/after_func_slow.txt > $(FILL_BAD)/results/after_func_slow.txt
 	$(FILL_REPORT) --dir $(FILL_BAD)/results --output $(FILL_BAD)/negative.rst > $(FILL_BAD)/negative.txt; test $$? -eq 1
 	grep '^FAIL func slow setup .* -> -0.500 ns' $(FILL_BAD)/negative.txt
+	cp $(FILL_DIR)/after_func_slow.txt $(FILL_BAD)/results/
+	grep -v '^scan' $(FILL_DIR)/after_shift_fast.txt > $(FILL_BAD)/results/after_shift_fast.txt
+	$(FILL_REPORT) --dir $(FILL_BAD)/results --output $(FILL_BAD)/no_scan.rst 2> $(FILL_BAD)/no_scan.txt; test $$? -eq 2
+	grep '^ERROR .*after_shift_fast.txt: no scan input paths' $(FILL_BAD)/no_scan.txt
 	! $(MAKE) --no-print-directory BUILD=$(FILL_BAD) FILL_RUN=$(FILL_BAD)/no_run fill-coupling > $(FILL_BAD)/no_run.txt 2>&1
 	grep 'No rule to make target .*no_run/' $(FILL_BAD)/no_run.txt

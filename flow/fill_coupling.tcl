@@ -7,6 +7,7 @@
 # and also times the endpoints that the first pass listed.
 source flow/libraries.tcl
 source flow/scenes.tcl
+source flow/settings.tcl
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -91,6 +92,29 @@ foreach side {max min} {
     record $results endpoint $side [get_full_name [$path_end pin]] [get_property $path_end slack]
   }
   record $results path $side {*}[path_nets [lindex $ends 0]]
+}
+
+# ============================================================================
+# Scan input paths
+# ============================================================================
+
+# The paths from the vin_r pins into the chain heads are recorded apart in
+# both passes, since their wires decide whether the fill keeps away from
+# them. Every chain has one, so a scene without eight of them stops.
+set scan_data [get_pins -quiet */SCD]
+set vin_ports [get_ports -quiet {vin_r[*]}]
+foreach side {max min} {
+  set ends {}
+  if {[llength $scan_data] && [llength $vin_ports]} {
+    set ends [find_timing_paths -from $vin_ports -to $scan_data -path_delay $side -group_path_count 8 \
+      -endpoint_path_count 1 -sort_by_slack]
+  }
+  if {[llength $ends] != $scan_chains} {
+    error "[llength $ends] scan input $side paths in $scene, not $scan_chains"
+  }
+  foreach path_end $ends {
+    record $results scan $side [get_full_name [$path_end pin]] [get_property $path_end slack]
+  }
 }
 
 # ============================================================================

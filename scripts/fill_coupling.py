@@ -240,7 +240,8 @@ def read_shapes(path):
 
 def read_results(path, listed):
     """Worst slacks, endpoints and worst-path nets written by fill_coupling.tcl."""
-    result = {"worst": {}, "endpoints": {"max": [], "min": []}, "listed": {}, "path": {}}
+    result = {"worst": {}, "endpoints": {"max": [], "min": []}, "listed": {}, "path": {},
+              "scan": {"max": {}, "min": {}}}
     for number, line in enumerate(read_text(path).split("\n"), 1):
         fields = line.split("\t")
         try:
@@ -248,6 +249,8 @@ def read_results(path, listed):
                 result["worst"][fields[1]] = float(fields[2])
             elif fields[0] == "endpoint" and len(fields) == 4:
                 result["endpoints"][fields[1]].append((fields[2], float(fields[3])))
+            elif fields[0] == "scan" and len(fields) == 4:
+                result["scan"][fields[1]][fields[2]] = float(fields[3])
             elif fields[0] == "listed" and len(fields) == 4 and listed:
                 result["listed"][(fields[1], fields[2])] = float(fields[3])
             elif fields[0] == "path" and fields[1] in ("max", "min") and len(fields) > 2:
@@ -260,6 +263,8 @@ def read_results(path, listed):
         raise InputError(f"{path}: no worst setup or hold slack")
     if set(result["path"]) != {"max", "min"} or not all(result["endpoints"].values()):
         raise InputError(f"{path}: no worst setup or hold path")
+    if not all(result["scan"].values()):
+        raise InputError(f"{path}: no scan input paths")
     return result
 
 
@@ -274,12 +279,17 @@ def scene_result(mode, corner, folder):
                 raise InputError(f"{name}: endpoint {pin} has no slack with fill")
             endpoints.append({"mode": mode, "corner": corner, "side": side, "pin": pin,
                               "before": slack, "after": after["listed"][(side, pin)]})
+    scan = {}
+    for side in ("max", "min"):
+        if set(before["scan"][side]) != set(after["scan"][side]):
+            raise InputError(f"{name}: the scan input {side} paths end at other pins with fill")
+        scan[side] = [(pin, slack, after["scan"][side][pin]) for pin, slack in before["scan"][side].items()]
     filled = [{"mode": mode, "corner": corner, "side": side, "pin": pin, "after": slack}
               for side in ("max", "min") for pin, slack in after["endpoints"][side]]
     return {"mode": mode, "corner": corner,
             "setup": before["worst"]["max"], "hold": before["worst"]["min"],
             "setup_after": after["worst"]["max"], "hold_after": after["worst"]["min"],
-            "path": after["path"], "endpoints": endpoints, "filled": filled}
+            "path": after["path"], "endpoints": endpoints, "filled": filled, "scan": scan}
 
 
 def table(lines, header, rows):
@@ -361,6 +371,17 @@ def write_report(args):
         for point in worst[:WORST_LISTED]:
             rows.append([label, f"``{point['pin']}``", f"{point['mode']} {point['corner']}", f"{point['after']:.3f}"])
     table(lines, ["Check", "Endpoint", "Scene", "With fill"], rows)
+
+    lines += ["The scan input paths, from the vin_r pins into the chain heads, are timed apart in both passes. "
+              "Their worst setup and hold slack in each scene follows, over the eight chains, in ns.", ""]
+    rows = []
+    for scene in scenes:
+        row = [scene["mode"], scene["corner"]]
+        for side in ("max", "min"):
+            pin, before, after = min(scene["scan"][side], key=lambda item: item[2])
+            row += [f"{before:.3f}", f"{after:.3f}", f"{after - before:+.3f}"]
+        rows.append(row)
+    table(lines, ["Mode", "Corner", "Setup", "Setup with fill", "Change", "Hold", "Hold with fill", "Change"], rows)
 
     lines += [
         f"In all, the fill adds {total_added / 1e3:.2f} pF to the {total_without / 1e3:.1f} pF of the signal nets "
