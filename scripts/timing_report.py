@@ -392,9 +392,11 @@ def write_report(args, scenes, limits, crossings, exceptions):
     lines += [
         "Scan chain k starts at the vin_r[k] pin, whose pad also feeds the input capture register. The",
         "paths from the input pins into the scan data pins of the chain heads are given below, with the",
-        "worst of each mode and corner. In shift they are timed against clk_core with the tester's port",
-        "delays. In func and bist scan_en is 0, so they carry no data, and they keep only the bound of",
-        "the shift period that the constraints give every scan path between clocks, with no hold check.",
+        "worst of each mode and corner and the clocks that launch and capture it. In shift they are timed",
+        "against clk_core with the tester's port delays. In func and bist scan_en is 0, so they carry no",
+        "data. A chain head on clk_vin is timed there as its data input is, against the bus's input",
+        "delays, for setup and hold. A head on another clock keeps only the bound of the shift period",
+        "that the constraints give every scan path between clocks, with no hold check.",
         "",
     ]
     rows = []
@@ -404,14 +406,15 @@ def write_report(args, scenes, limits, crossings, exceptions):
             for check in ("setup", "hold"):
                 paths = scan[check]
                 if not paths:
-                    rows.append([mode, corner, check, "not timed", 0, "", ""])
+                    rows.append([mode, corner, check, "not timed", 0, "", "", ""])
                     continue
                 worst = paths[0]
                 rows.append([mode, corner, check, slack(worst.slack), len(paths), literal(short_name(worst.start)),
-                             literal(short_name(worst.end))])
+                             literal(short_name(worst.end)), f"{worst.launch} to {worst.capture}"])
     lines += table("The worst scan input path of each mode, corner and check is listed below. Paths counts the "
                    "chain heads that are timed, one path each.",
-                   ["Mode", "Corner", "Check", "Slack (ns)", "Paths", "Start", "End"], rows, [8, 8, 8, 10, 8, 20, 38])
+                   ["Mode", "Corner", "Check", "Slack (ns)", "Paths", "Start", "End", "Clocks"], rows,
+                   [8, 7, 7, 9, 7, 14, 30, 18])
 
     # Class loop
     lines += section("5. Class Loop", "=")
