@@ -129,8 +129,8 @@ $(FINAL_DIR)/admiral.odb $(FINAL_DIR)/admiral.def: $(ECO_DIR)/eco.odb
 	@test -f $@
 
 # GDS: the repaired DEF with the kit's cell layouts, then seal ring, Activ
-# and GatPoly fill, no-fill shapes, the kit's metal fill, and metal fill of
-# our own where the kit's leaves density windows short
+# and GatPoly fill, no-fill shapes over the clock wires, the kit's metal
+# fill, and metal fill of our own where the kit's leaves density windows short
 $(FINAL_DIR)/merged.gds: $(FINAL_DIR)/admiral.def $(FINAL_DIR)/inputs.sha256
 	$(call merge_gds,$<,$@)
 
@@ -147,9 +147,9 @@ test-merge-gds:
 	! $(call merge_gds,tests/cases/merge_missing_cell/admiral.def,$(FINAL_DIR)/merge_bad/missing.gds)
 	grep '^ERROR cells without a layout: sg13g2_missing_1' $(FINAL_DIR)/merge_bad/missing.log
 
-# Clock and scan input wires get no-fill shapes before either metal fill
+# Clock wires get no-fill shapes before either metal fill
 $(FINAL_DIR)/no_fill.sha256: FORCE
-	$(call inputs_hash,flow/no_fill.tcl flow/no_fill.py flow/settings.tcl)
+	$(call inputs_hash,flow/no_fill.tcl flow/no_fill.py)
 
 $(FINAL_DIR)/no_fill.txt: $(FINAL_DIR)/admiral.odb $(FINAL_DIR)/no_fill.sha256
 	$(call layout,flow/no_fill.tcl,$(FINAL_DIR),no_fill.log,IN_DB=$< OUT_FILE=$@)
@@ -158,16 +158,16 @@ $(FINAL_DIR)/blocked.gds: $(FINAL_DIR)/active.gds $(FINAL_DIR)/no_fill.txt
 	$(KLAYOUT) -zz -r flow/no_fill.py -rd input_file=$< -rd wires_file=$(word 2,$^) -rd output_file=$@ \
 	  > $(@:.gds=.log) 2>&1 || (tail -20 $(@:.gds=.log); false)
 
-# Failure cases: a database whose chains are not stitched, a wire that the
-# GDS does not hold, and a line on an unknown layer
+# Failure cases: a database before the clock tree, a wire that the GDS does
+# not hold, and a line on an unknown layer
 NO_FILL_BAD := $(FINAL_DIR)/no_fill_bad
 
 .PHONY: test-no-fill
 test-no-fill: $(FINAL_DIR)/active.gds $(FINAL_DIR)/no_fill.txt $(FLOORPLAN_DIR)/scan.odb
 	@mkdir -p $(NO_FILL_BAD)
-	! IN_DB=$(FLOORPLAN_DIR)/scan.odb OUT_FILE=$(NO_FILL_BAD)/unstitched.txt $(LAYOUT) flow/no_fill.tcl \
-	  > $(NO_FILL_BAD)/unstitched.log 2>&1
-	grep 'found 0 scan input paths, not 8' $(NO_FILL_BAD)/unstitched.log
+	! IN_DB=$(FLOORPLAN_DIR)/scan.odb OUT_FILE=$(NO_FILL_BAD)/no_tree.txt $(LAYOUT) flow/no_fill.tcl \
+	  > $(NO_FILL_BAD)/no_tree.log 2>&1
+	grep 'no clock nets in .*scan.odb' $(NO_FILL_BAD)/no_tree.log
 	awk 'NR == 1 {$$3 += 5; $$5 += 5} {print}' $(FINAL_DIR)/no_fill.txt > $(NO_FILL_BAD)/moved.txt
 	! $(KLAYOUT) -zz -r flow/no_fill.py -rd input_file=$< -rd wires_file=$(NO_FILL_BAD)/moved.txt \
 	  -rd output_file=$(NO_FILL_BAD)/moved.gds > $(NO_FILL_BAD)/moved.log 2>&1

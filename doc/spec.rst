@@ -531,11 +531,14 @@ gates of section 11.2 at the roots of the register groups they enable.
 --------------
 
 The GDS gets its metal fill after the seal ring and the Activ and GatPoly
-fill. Clock wires and the scan input wires are first covered by no-fill
-shapes (``flow/no_fill.tcl`` lists their wires, ``flow/no_fill.py`` draws the
-shapes). Fill beside a clock wire moves the insertion delay that every port
-budget counts from, and the scan input paths from the vin_r pads must fit
-between setup in func and hold in shift (section 6.2). The PDK's metal fill
+fill. Clock wires are first covered by no-fill shapes (``flow/no_fill.tcl``
+lists their wires, ``flow/no_fill.py`` draws the shapes), because fill beside
+a clock wire moves the insertion delay that every port budget counts from.
+The scan input wires from the vin_r pads had such shapes too while the chain
+heads lay 2.7 to 3.1 mm from their pads. With the heads beside the pads
+(section 11.1), fill next to those wires moved no scan input path by more
+than 0.011 ns, against at least 0.86 ns of slack with fill (fill coupling of
+run 15's layout in the run records, run 16), so they get none. The PDK's metal fill
 script then runs, and leaves the no-fill shapes empty. The project's own fill
 (``flow/fill_metal.py``) then adds Metal1 to Metal5 fill in the gaps that the
 PDK's fill leaves, because some 800 um density windows stay short after it.
@@ -560,9 +563,9 @@ The fill rules are listed below.
      - 0.6 um
    * - Keep-out from TRANS
      - 1.0 um
-   * - Keep-out from clock and scan input wires, on their own layer
+   * - Keep-out from clock wires, on their own layer
      - 2.0 um
-   * - Keep-out from clock and scan input wires, on the layers above and below
+   * - Keep-out from clock wires, on the layers above and below
      - 1.0 um
    * - Not filled
      - Pad cells, bond pads, SRAMs and the seal ring
@@ -813,16 +816,17 @@ and 5% OCV.
        and the delay cells both shrink to about 0.43 of their slow delay, so
        the delay chosen at the slow corner also holds there.
    * - Scan inputs
-     - The vin_r pins also feed the first register of each scan chain. In
-       func and bist that path carries no data, because scan_en is 0, and
-       keeps only the 40 ns bound of section 3.6, which leaves 40 - 6.5 =
-       33.5 ns after the bus's input delay. In shift the register is clocked
-       about 3.0 ns after the clk_core port, so 3.0 + 0.05 - 0.26 - 1.0 -
-       0.24 = 1.55 ns of wire and delay is needed there for hold, and setup
-       leaves 40 - 10 - 0.3 = 29.7 ns plus the clk_core latency
+     - The vin_r pins also feed the first register of each scan chain,
+       which is the capture register of the same pin, on clk_vin (section
+       11.1). In func and bist that path carries no data, because scan_en
+       is 0, and it is timed as the register's data input is, against the
+       bus's input delays. In shift the register is clocked about 3.0 ns
+       after the clk_core port, so 3.0 + 0.05 - 0.26 - 1.0 - 0.24 = 1.55 ns
+       of wire and delay is needed there for hold, and setup leaves 40 - 10
+       - 0.3 = 29.7 ns plus the clk_core latency
      - Each scan input path has at least 1.55 ns of wire and delay at the
-       slow corner, set by shift hold alone, and no fill beside its wires or
-       the clock wires (section 4.4)
+       slow corner, set by shift hold alone, and no fill beside the clock
+       wires (section 4.4)
    * - Output bus setup
      - Data and clk_vout pass identical pads, so 10 - 4.5 - 0.3 = 5.2 ns is
        left for clock to Q, wire and leaf skew

@@ -1,5 +1,5 @@
 # ============================================================================
-# no_fill.py  --  no-fill layers over clock and scan input wires
+# no_fill.py  --  no-fill layers over the clock wires
 # ============================================================================
 
 # Run as: klayout -zz -r flow/no_fill.py -rd input_file=GDS -rd wires_file=TXT -rd output_file=GDS

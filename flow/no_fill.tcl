@@ -2,11 +2,12 @@
 # no_fill.tcl  --  wires that the metal fill keeps away from
 # ============================================================================
 
-# Clock nets carry the insertion that every port budget counts from, and the
-# scan input nets from the vin_r pads have a narrow window between setup in
-# func and hold in shift. Fill next to either moves that timing, so their
-# wires are written out for the no-fill layers of the GDS.
-source flow/settings.tcl
+# Clock nets carry the insertion that every port budget counts from, and
+# fill beside them moves it, so their wires are written out for the no-fill
+# layers of the GDS. The scan input wires had keep-outs too while the chain
+# heads lay millimetres from their pads; with the heads beside the pads the
+# fill moves those paths by hundredths of a nanosecond (fill coupling of
+# run 15's layout, in the run 16 record), and they get none.
 
 read_db $::env(IN_DB)
 
@@ -25,44 +26,8 @@ foreach net [$block getNets] {
 }
 set clock_nets [dict size $selected]
 
-proc single_input {inst} {
-  set inputs [lmap term [$inst getITerms] {
-    expr {[$term isInputSignal] ? $term : [continue]}
-  }]
-  if {[llength $inputs] == 1} {
-    return [lindex $inputs 0]
-  }
-  return ""
-}
-
-# Back from every scan data pin through buffers, inverters and delay cells;
-# a walk that ends at an input pad is a scan input path
-set scan_paths 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm SCD] getNet]
-  set path {}
-  while {$net ne "NULL"} {
-    lappend path $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[$source isPad]} {
-      foreach path_net $path {
-        dict set selected [$path_net getName] scan_input
-      }
-      incr scan_paths
-      break
-    }
-    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} break
-    set input [single_input $source]
-    if {$input eq ""} break
-    set net [$input getNet]
-  }
-}
-if {$scan_paths != $scan_chains} {
-  error "found $scan_paths scan input paths, not $scan_chains"
+if {!$clock_nets} {
+  error "no clock nets in $::env(IN_DB)"
 }
 
 # ============================================================================
@@ -90,4 +55,4 @@ if {!$segments} {
   error "no wire segments on the selected nets"
 }
 file rename -force $::env(OUT_FILE).new $::env(OUT_FILE)
-puts "no_fill: $clock_nets clock nets, [expr {[dict size $selected] - $clock_nets}] scan input nets on $scan_paths paths, $segments segments"
+puts "no_fill: $clock_nets clock nets, $segments segments"
