@@ -595,7 +595,7 @@ clock-clusters:
 HOTSPOT_RUN    ?= $(BUILD)/signoff/admiral
 HOTSPOT_BUSY   ?= $(POWER_DIR)/busy1440
 HOTSPOT_BEFORE ?= run 06 (82ae605)
-HOTSPOT_AFTER  ?= run 14 (6df8634)
+HOTSPOT_AFTER  ?= run 16 (f2d17c3)
 HOTSPOT_FIX    ?= run 10 (a40db23)
 
 hotspot-list:
