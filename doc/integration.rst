@@ -12,8 +12,8 @@ Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
 drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
 programmed over SPI. Ports and registers are specified in the Admiral-SCL
 Interface Specification, and the position of every pad in the Admiral-SCL
-Pad Order. Figures below come from run 14 of the run records, the release
-1.1 run from a clean checkout of commit 6df8634 (RTL of commit e7c8e70),
+Pad Order. Figures below come from run 16 of the run records, ``make
+signoff`` from a clean checkout of commit f2d17c3 (RTL of commit e7c8e70),
 unless another run is named. The sign-off command passes on that layout with
 the release bars, and the open items are in section 7.
 
@@ -21,18 +21,18 @@ the release bars, and the open items are in section 7.
 1. Die and Pad Ring
 ===================
 
-The die is square. Its size in run 14 is given below.
+The die is square. Its size in run 16 is given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run 13
+     - Run 16
    * - Die
-     - 3,046 x 3,046 um (9.28 mm2)
+     - 3,045 x 3,045 um (9.27 mm2)
    * - Core
-     - 2,335.7 x 2,332.3 um, utilization 53.7%
+     - 2,334.7 x 2,332.3 um, utilization 53.7%
    * - Pads
      - 83: 65 signal pads and 18 supply pads
    * - Pad cells
@@ -50,7 +50,9 @@ north, clk_core and the test pins on the south. Bond pad centers, pad cells
 and supply pairs are listed in the Admiral-SCL Pad Order, which the
 pad-order generator (``make pad-order``) writes from the flow settings and the
 routed layout after checking the order against the specification's rules.
-Its positions are those of the layout of run 14. No package or bond diagram
+Its positions are those of the layout of run 16. The die is 1 um smaller
+than in release 1.1, because synthesis of the scoped crossing constraints
+gave 27 fewer cells, so the north and east pads moved 1 um inward. No package or bond diagram
 is part of the hand-off. vin_hs has a pad but is not
 used inside the chip.
 
@@ -67,7 +69,7 @@ drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
 
 Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
 testbench on the routed netlist: the power virus and the two busiest legal
-modes, full1600 and busy1440 (all on the layout of run 14). The pad cells are reported as one
+modes, full1600 and busy1440 (all on the layout of run 16). The pad cells are reported as one
 figure, not split between VDD and IOVDD, and the rest is drawn from VDD. IR
 drop is the static drop of each core rail at the workload's own power.
 
@@ -82,27 +84,32 @@ drop is the static drop of each core rail at the workload's own power.
      - IR drop VDD (%)
      - IR drop VSS (%)
    * - virus
-     - 183.1
+     - 183.4
      - 71.1
-     - 112.0
-     - 0.279
-     - 0.288
+     - 112.3
+     - 0.272
+     - 0.275
    * - full1600
-     - 137.8
+     - 137.6
      - 70.8
-     - 66.9
-     - 0.189
-     - 0.224
+     - 66.8
+     - 0.208
+     - 0.190
    * - busy1440
-     - 219.7
+     - 219.2
      - 92.1
-     - 127.6
-     - 0.324
-     - 0.340
+     - 127.1
+     - 0.331
+     - 0.312
 
 The specification's limit is 1.6% of 1.2 V (19.2 mV) on each rail at the
-virus power, which is 2% at 1.25 times that power (228.9 mW). busy1440 draws
-more than the virus but less than 228.9 mW (section 7). The IR-drop analysis
+virus power, which is 2% at 1.25 times that power (229.2 mW). busy1440 draws
+more than the virus but less than 229.2 mW (section 7). At 1.25 times its own
+power busy1440 drops 0.414% on VDD and 0.390% on VSS, against 2% (Admiral-SCL
+IR Report). The hot spots of the virus before the grid fixes, each with its
+cause, its fix and its drop in run 16, are listed in the Admiral-SCL IR Hot
+Spots and Fixes. Clock buffers are not spread: a spreading step lowered no
+drop, and in run 16 no mesh cell draws more than 0.11 mW of clock power. The IR-drop analysis
 covers VDD and VSS of the core only. The IO supplies were not analysed.
 
 
@@ -147,11 +154,11 @@ Specification, section 1.1, which the chip is signed off to. In short:
   and spi_miso settles within 30 ns of the rising edge into 10 pF.
 
 At the slow corner the clk_vin pad takes 1.19 ns from the port and its tree
-1.14 ns to 1.18 ns more to the input registers, within the specification's
+1.08 ns to 1.13 ns more to the input registers, within the specification's
 2.0 ns (Admiral-SCL Specification, section 6.2). Each input bit carries hold
-delay, which shift mode needs in any case. The worst input bit keeps 0.45 ns
-of setup slack in func and 0.83 ns of hold slack in shift at the slow corner
-(make input-bus on the layout of run 14).
+delay, which shift mode needs in any case. The worst input bit keeps 0.59 ns
+of setup slack in func and 0.90 ns of hold slack in shift at the slow corner
+(make input-bus on the layout of run 16).
 
 
 4. Resets
@@ -198,8 +205,11 @@ held at 0 in func and bist mode.
 --------
 
 Full scan covers every register except the SRAM contents, in 8 chains. Chain
-k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. In run 14 the chains
-hold 638 and 639 flops, within the specification's 10 flops of each other.
+k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. Its first register is
+the capture register of vin_r[k], 82 um from that pad, and its last the
+output register of vout_r[k], 8 to 19 um from the shift multiplexer. In run 16
+the chains hold 635 to 642 flops, within the specification's 10 flops of each
+other, with 102.4 mm of flop-to-flop wiring and no hop over 1,246 um.
 
 For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
 every register, the clk_vin and clk_spi domains included. clk_vin and clk_spi
@@ -207,8 +217,8 @@ are not used. scan_en at 1 shifts and at 0 captures. The tester drives the
 inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
 outputs 10 ns before the next one. The reset synchronizers pass rst_n
 straight through in shift mode, so rst_n must stay high while a pattern is
-shifted. The scan shift simulation of the run 14 netlist shifts all 8 chains
-in 3,195 cycles at 25 MHz.
+shifted. The scan shift simulation of the run 16 netlist shifts all 8 chains
+in 3,210 cycles at 25 MHz.
 
 5.2 Memory BIST
 ---------------
@@ -227,8 +237,8 @@ started in one of two ways:
 
 BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
 (Admiral-SCL Interface Specification, section 4.2). The coefficients must be
-written again after a run. In run 14 the BIST simulation of the final netlist
-ended with DONE set and FAIL at 0.
+written again after a run. In run 16 the BIST simulation of the final netlist
+ended after 20,492 cycles with DONE set and FAIL at 0.
 
 
 6. Hand-off Views
@@ -273,20 +283,20 @@ The corners are slow_1p08V_125C (1.08 V, 125 C), typ_1p20V_25C (1.2 V,
 25 C) and fast_1p32V_m40C (1.32 V, -40 C). Setup and hold are signed off at
 the slow and fast corners. The timing extraction does not see the metal fill
 (Admiral-SCL Specification, section 4.4). Fill keeps 2 um from every clock
-wire and scan input wire on their own layer and 1 um on the layers above and
-below. Extracted again with the fill of the final GDS as grounded metal, the
-layout still meets setup and hold in every mode and corner (run 14), so the
-views without fill stand.
+wire on its own layer and 1 um on the layers above and below. Extracted again
+with the fill of the final GDS as grounded metal, the layout still meets
+setup and hold in every mode and corner (run 16: setup +0.473 ns, hold
++0.091 ns), and no scan input path moves by more than 0.011 ns, so the views
+without fill stand.
 
-The hand-off also includes the Admiral-SCL Pad Order, the IR regions of run 11
-in the run records, the Admiral-SCL Timing Report and the Admiral-SCL IR
-Report.
+The hand-off also includes the Admiral-SCL Pad Order, the Admiral-SCL Timing
+Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
 
 
 7. Open Items
 =============
 
-Every check of the sign-off command passes on release 1.1 (run 14), with
+Every check of the sign-off command passes on the layout of run 16, with
 the release bars. The item below remains open, with its figure.
 
 .. list-table::
@@ -296,7 +306,8 @@ the release bars. The item below remains open, with its figure.
    * - Item
      - Figure
    * - Busiest load
-     - busy1440 draws 219.7 mW against the virus's 183.1 mW, and 13.5 mW in
-       the filters against 8.5 mW, though less than 1.25 times the virus
-       power (228.9 mW). IR drop of every workload is within the limit
-       (busy1440: VDD 0.324%, VSS 0.340%).
+     - busy1440 draws 219.2 mW against the virus's 183.4 mW, and 13.2 mW in
+       the filters against 8.3 mW, though less than 1.25 times the virus
+       power (229.2 mW). IR drop of every workload is within the limit
+       (busy1440: VDD 0.331%, VSS 0.312%; at 1.25 times its own power
+       0.414% and 0.390%, against 2%).
