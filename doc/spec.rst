@@ -21,7 +21,9 @@ filters, whose coefficients come from two single-port SRAMs. An SPI slave holds
 the registers. The output is frame-locked to the input without a frame buffer.
 
 The chip is one flat level, ``admiral``, with its pad ring, ten SRAMs and
-34,866 standard cells at H_TAPS = 3 (synthesis of run 06 of the run records).
+34,839 standard cells at H_TAPS = 3 (synthesis of runs 15 and 16 of the run
+records, which read the scoped crossing constraints of section 3.6; run 06
+counted 34,866).
 The customer's estimate is about 31,000 cells, with H_TAPS planned at 4 and
 accepted from 3 to 6. The plan took about 250 cells for an 8-bit by 10-bit
 product and its share of the tap sum, and the first synthesis (run 01) found
