@@ -430,6 +430,13 @@ and section 5.1 gives which fields a soft reset clears.
      - 0
      - WS
      - At once, only in func mode
+   * -
+     -
+     - OUT_6BIT
+     - 5
+     - 0
+     - RW
+     - Output frame start at the output registers (section 3.2); release 1.3
    * - 0x02
      - STATUS
      - MISSED
@@ -676,7 +683,14 @@ specification section 2. The shadow copies are cleared by rst_n only, so they
 keep their values through both soft resets. A write that reaches the core in
 the same cycle as a shadow load takes effect at the next frame start. Reads
 return the programmed value of a register, not its shadow copy. A CTRL write
-with BIST_START at 1 also writes bits 3 to 0.
+with BIST_START at 1 also writes bits 5 and 3 to 0.
+
+CTRL.OUT_6BIT (release 1.3) selects 6-bit output with the ordered dither of
+specification section 9.1. Its copy is taken 12 core cycles after each output
+frame start, when that frame start reaches the output registers, and not while
+the data path is in reset: the data-path reset clears the copy, and the frame
+start that ends the reset loads it. A frame is thus never mixed. With the copy
+at 1, vout_r, vout_g and vout_b carry 6 bits on [7:2], and [1:0] are 0.
 
 3.3 Coefficient Access
 ----------------------

@@ -1296,6 +1296,45 @@ generator is out of free run, the sync and blank lines before line 0 included.
 Outside the active area the RGB outputs are 0. In locked mode, black lines and
 blanking are 0 as well.
 
+9.1 6-bit Output (release 1.3)
+------------------------------
+
+Change request of release 1.3: the board maker's second-source panel is a
+1600 x 900 LVDS panel with 6 bits a colour (18-bit), which Admiral-SCL drives
+without banding. CTRL.OUT_6BIT (Admiral-SCL Interface Specification, section
+3.1) selects it. With its copy at 0 the output is that of release 1.2, bit for
+bit. With its copy at 1, each 8-bit colour value v that the output registers
+take (scaled, BG or 0) is reduced to 6 bits by an ordered dither::
+
+   t = (M[y mod 2][x mod 2] + F) mod 4,   M = [[0, 2], [3, 1]]  (row y, column x)
+   d = min(63, (v + t) >> 2)
+   vout_*[7:2] = d,   vout_*[1:0] = 0
+
+* x is the pixel's column in its active line: 0 for the first cycle of the
+  line with vout_de high, counted over the line's vout_de cycles (1600 in every
+  line, black lines included).
+* y is the line's index among the lines with vout_de high since the output
+  frame start: 0 for the first such line. It equals the output line number in
+  locked mode and the line of the active area in free run.
+* F is a 2-bit frame count. The data-path reset clears it, and it counts up by
+  one, modulo 4, at every output frame start as it reaches the output
+  registers, the one that ends the reset included, so the first frame after a
+  reset has F = 1.
+* The output frame start reaches the output registers 12 core cycles after
+  the frame start of section 9: the core cycle in which the output registers
+  take the first cycle of the vertical sync, or in free run with OUT_VSYNC = 0
+  the first cycle of the frame. The copy of OUT_6BIT is taken in that cycle
+  (section 3.2 of the Interface Specification), so that no frame is mixed. The
+  data-path reset clears the copy, and the frame start that ends the reset
+  loads it again.
+
+t takes each value 0 to 3 once in every 2 x 2 block of pixels and once at
+each pixel over four consecutive frames, so an area or four frames of a flat
+color v show v / 4 on average, in steps of a quarter code. The sum saturates
+at the top code: v of 253 and above can give 63 where v + t reaches 256.
+Black lines, blanking and the area outside the active area stay 0, since
+(0 + t) >> 2 = 0. Throughput does not change: one output pixel per core cycle.
+
 
 10. Power Virus and Busiest Modes
 =================================
