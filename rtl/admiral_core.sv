@@ -113,6 +113,7 @@ module admiral_core
   logic        out_frame_start;
   logic        scaler_en;
   logic        stress;
+  logic        out_6bit;
   logic        bist_start;
   logic [11:0] in_width;
   logic [11:0] in_height;
@@ -167,6 +168,7 @@ module admiral_core
     .out_frame_start   (out_frame_start),
     .scaler_en         (scaler_en),
     .stress            (stress),
+    .out_6bit          (out_6bit),
     .soft_rst_vin      (soft_rst_vin),
     .soft_rst_dp       (soft_rst_dp),
     .bist_start        (bist_start),
@@ -447,6 +449,7 @@ module admiral_core
     .bg_r              (bg_r),
     .bg_g              (bg_g),
     .bg_b              (bg_b),
+    .out_6bit          (out_6bit),
     .gen_side          (gen_side),
     .step_pre          (step_pre),
     .step_pixel        (step_pixel),

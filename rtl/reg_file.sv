@@ -28,6 +28,7 @@ module reg_file
   output logic        soft_rst_vin,
   output logic        soft_rst_dp,
   output logic        bist_start,
+  output logic        out_6bit,
 
   // Scale and classifier, loaded at the input frame start
   output logic [11:0] in_width,
@@ -150,6 +151,7 @@ module reg_file
   );
 
   logic [3:0]  ctrl_reg;
+  logic        out_6bit_reg;
   logic [11:0] in_width_reg;
   logic [11:0] in_height_reg;
   logic [15:0] h_step_reg;
@@ -174,6 +176,7 @@ module reg_file
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_reg       <= '0;
+      out_6bit_reg   <= 1'b0;
       in_width_reg   <= IN_WIDTH_RESET;
       in_height_reg  <= IN_HEIGHT_RESET;
       h_step_reg     <= STEP_RESET;
@@ -196,7 +199,10 @@ module reg_file
       coef_data_reg  <= '{default: '0};
     end else if (write_strobe) begin
       case (req_addr)
-        REG_CTRL:       ctrl_reg       <= req_data[3:0];
+        REG_CTRL: begin
+          ctrl_reg     <= req_data[3:0];
+          out_6bit_reg <= req_data[5];
+        end
         REG_IN_WIDTH:   in_width_reg   <= req_data[11:0];
         REG_IN_HEIGHT:  in_height_reg  <= req_data[11:0];
         REG_H_STEP:     h_step_reg     <= req_data;
@@ -237,6 +243,10 @@ module reg_file
   assign stress       = ctrl_reg[1];
   assign soft_rst_vin = ctrl_reg[2] & func_mode;
   assign soft_rst_dp  = ctrl_reg[3] & func_mode;
+
+  // Release 1.3: 6-bit panel output; the output stage copies it at the output
+  // frame start (timing_gen)
+  assign out_6bit     = out_6bit_reg;
 
   assign bg_r = bg_rg_reg[15:8];
   assign bg_g = bg_rg_reg[7:0];
@@ -370,7 +380,7 @@ module reg_file
   always_comb begin
     case (req_addr)
       REG_ID:          read_value = CHIP_ID;
-      REG_CTRL:        read_value = {12'd0, ctrl_reg};
+      REG_CTRL:        read_value = {10'd0, out_6bit_reg, 1'b0, ctrl_reg};
       REG_STATUS:      read_value = {10'd0, locked, coef_pending, status_sticky};
       REG_BIST_STATUS: read_value = {3'd0, bist_running, bist_fail_map, bist_fail, bist_done};
       REG_IN_WIDTH:    read_value = {4'd0, in_width_reg};

@@ -26,6 +26,7 @@ module timing_gen
   input  logic [7:0]      bg_r,
   input  logic [7:0]      bg_g,
   input  logic [7:0]      bg_b,
+  input  logic            out_6bit,
 
   // line stream to the reader and scale_dda
   output logic [SB_W-1:0] gen_side,
@@ -391,8 +392,67 @@ module timing_gen
   end
 
   // ==========================================================================
+  // 6-bit output with ordered dither (release 1.3, specification section 9.1)
+  // ==========================================================================
+
+  // The output frame start reaches the output registers 12 cycles after the
+  // state: one to the line stream, then 11 through the reader and filters.
+  localparam int FRAME_DELAY = 12;
+
+  logic [FRAME_DELAY-1:0] frame_delay;
+  logic                   frame_at_output;
+  logic                   dither_on;
+  logic [1:0]             dither_frame;
+  logic                   dither_x;
+  logic                   dither_y;
+  logic [1:0]             dither_t;
+  logic [23:0]            pixel_rgb;
+
+  assign frame_at_output = frame_delay[FRAME_DELAY-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_delay  <= '0;
+      dither_on    <= 1'b0;
+      dither_frame <= '0;
+      dither_x     <= 1'b0;
+      dither_y     <= 1'b0;
+    end else begin
+      frame_delay <= {frame_delay[FRAME_DELAY-2:0], out_frame_start};
+      if (frame_at_output) begin
+        dither_on    <= out_6bit;
+        dither_frame <= dither_frame + 2'd1;
+      end
+      // x: column parity within the active line; y: line parity in the frame
+      dither_x <= flt_side[4] && !dither_x;
+      if (frame_at_output) begin
+        dither_y <= 1'b0;
+      end else if (vout_de && !flt_side[4]) begin
+        dither_y <= !dither_y;
+      end
+    end
+  end
+
+  // Threshold (M[y][x] + F) mod 4 with M = {{0, 2}, {3, 1}}
+  assign dither_t = {dither_x ^ dither_y, dither_y} + dither_frame;
+
+  function automatic logic [7:0] dither6(input logic [7:0] value, input logic [1:0] threshold);
+    logic [8:0] sum;
+    sum = {1'b0, value} + {7'd0, threshold};
+    return {sum[8] ? 6'h3F : sum[7:2], 2'b00};
+  endfunction
+
+  // ==========================================================================
   // Output registers
   // ==========================================================================
+
+  always_comb begin
+    case (flt_side[1:0])
+      KIND_SCALED: pixel_rgb = flt_rgb;
+      KIND_BG:     pixel_rgb = {bg_r, bg_g, bg_b};
+      default:     pixel_rgb = '0;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,23 +463,15 @@ module timing_gen
       vout_hs <= 1'b0;
       vout_vs <= 1'b0;
     end else begin
-      case (flt_side[1:0])
-        KIND_SCALED: begin
-          vout_r <= flt_rgb[23:16];
-          vout_g <= flt_rgb[15:8];
-          vout_b <= flt_rgb[7:0];
-        end
-        KIND_BG: begin
-          vout_r <= bg_r;
-          vout_g <= bg_g;
-          vout_b <= bg_b;
-        end
-        default: begin
-          vout_r <= '0;
-          vout_g <= '0;
-          vout_b <= '0;
-        end
-      endcase
+      if (dither_on) begin
+        vout_r <= dither6(pixel_rgb[23:16], dither_t);
+        vout_g <= dither6(pixel_rgb[15:8], dither_t);
+        vout_b <= dither6(pixel_rgb[7:0], dither_t);
+      end else begin
+        vout_r <= pixel_rgb[23:16];
+        vout_g <= pixel_rgb[15:8];
+        vout_b <= pixel_rgb[7:0];
+      end
       vout_de <= flt_side[4];
       vout_hs <= flt_side[3];
       vout_vs <= flt_side[2];
