@@ -176,3 +176,13 @@ workload = "+test=virus +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95"
 workload = "$workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ============================================================================
+# Release 1.3
+# ============================================================================
+
+# The frozen table of the ECO lists its own cells, so make writes it with
+# the layout, and the committed copy must equal the one of each build.
+[[rebuilt]]
+committed = "signoff/admiral_eco.toml"
+built     = "build/change/admiral_eco.toml"
