@@ -210,14 +210,23 @@ foreach name [lsort $removed] {
 # ============================================================================
 
 # Each new cell goes to the mean of the other pins on its nets, in rounds,
-# with the base cells fixed; nets of more than 40 pins are left out.
+# with the base cells fixed; nets of more than 40 pins are left out. The data
+# pin of a changed or new register counts eight times, so that the gates
+# that feed an output register sit beside it.
 set movable [dict create]
 foreach inst $added {
   dict set movable [$inst getName] 1
 }
 set position [dict create]
+set fed [dict create]
+foreach register $eco_changed {
+  dict set fed [[find_inst [lindex $register 0]] getName] 1
+}
+foreach register $new_registers {
+  dict set fed [[lindex $register 0] getName] 1
+}
 proc pin_mean {inst} {
-  global movable position
+  global movable position fed
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -234,9 +243,13 @@ proc pin_mean {inst} {
       } else {
         lassign [center $owner] x y
       }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      set weight 1
+      if {[dict exists $fed $name] && [[$other getMTerm] getName] eq "D"} {
+        set weight 8
+      }
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      incr count $weight
     }
   }
   if {$count == 0} {
