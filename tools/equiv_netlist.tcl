@@ -1,5 +1,5 @@
 # ============================================================================
-# equiv_netlist.tcl  --  placed netlist for eqcheck, scan outputs cut
+# equiv_netlist.tcl  --  layout netlist for eqcheck, scan outputs cut
 # ============================================================================
 
 source flow/settings.tcl
@@ -28,6 +28,36 @@ foreach inst [$block getInsts] {
 }
 if {$cut != $scan_chains} {
   error "found $cut scan output placeholders, not $scan_chains"
+}
+
+# Registers held low: the check holds inputs only, so each register named
+# in HOLD_LOW gives way to a tie cell on its output. A name is the
+# register's RTL name, without the suffix that synthesis adds.
+set held_low [expr {[info exists ::env(HOLD_LOW)] ? $::env(HOLD_LOW) : ""}]
+foreach register $held_low {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] \$] 0] eq $register
+        && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "found [llength $found] registers named $register, not 1"
+  }
+
+  set inst [lindex $found 0]
+  set name [$inst getName]
+  set output [[$inst findITerm Q] getNet]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] ne "Q"} {
+      error "register $name drives [[$term getMTerm] getName] as well as Q"
+    }
+  }
+  odb::dbInst_destroy $inst
+  set tie [odb::dbInst_create $block $tie_master "${name}_equiv_low"]
+  [$tie findITerm L_LO] connect $output
+  puts "held low: $name"
 }
 
 # Pad-ring cells without function
