@@ -297,6 +297,10 @@ sram-hold: $(PLACE_DIR)/sram_hold_func.txt
 %.png: %.odb
 	$(call picture,$*.def,$@)
 
+# The release 1.3 ECO's cells on the east half of the core
+$(FINAL_DIR)/eco_cells.png: $(FINAL_DIR)/admiral.def flow/image_eco.tcl
+	$(call picture_selection,flow/image_eco.tcl,$<,$@)
+
 # The README's picture of the final layout, committed with the run record
 .PHONY: layout-picture
 layout-picture: $(FINAL_DIR)/admiral.odb flow/image.tcl
