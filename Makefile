@@ -45,7 +45,7 @@ global-route: $(ROUTE_DIR)/global_route.odb $(call SCENE_REPORTS,$(ROUTE_DIR)/gl
 route: $(ROUTE_DIR)/route.odb $(call SCENE_REPORTS,$(ROUTE_DIR))
 base: $(BASE_DIR)/admiral.odb
 change: $(CHANGE_DIR)/patched.odb $(CHANGE_DIR)/admiral_eco.toml
-eco: $(ECO_DIR)/eco.odb $(call SCENE_REPORTS,$(ECO_DIR)) $(FINAL_DIR)/admiral.png
+eco: $(ECO_DIR)/eco.odb $(call SCENE_REPORTS,$(ECO_DIR)) $(FINAL_DIR)/admiral.png $(FINAL_DIR)/eco_cells.png
 gds: $(FINAL_DIR)/admiral.gds
 
 # ============================================================================
