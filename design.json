@@ -79,7 +79,8 @@
       "+test=dr07",
       "+test=dr08",
       "+test=coef",
-      "+test=frames"
+      "+test=frames",
+      "+test=dither"
     ]
   },
   "spec": "doc/spec.rst",

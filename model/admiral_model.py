@@ -46,6 +46,8 @@ REG_COEF_ADDR  = 0x20
 
 CTRL_SCALER_EN = 0x0001
 CTRL_STRESS    = 0x0002
+CTRL_OUT_6BIT  = 0x0020
+CTRL_FIELDS    = 0x002F
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 PACKAGE    = REPOSITORY / "rtl" / "admiral_pkg.sv"
@@ -128,7 +130,7 @@ class Registers:
         for address, data in writes:
             data &= 0xFFFF
             if address == REG_CTRL:
-                regs.ctrl = data & 0x000F
+                regs.ctrl = data & CTRL_FIELDS
             elif address == REG_IN_WIDTH:
                 regs.width = data & 0xFFF
             elif address == REG_IN_HEIGHT:
@@ -379,3 +381,37 @@ def expected_lines(regs, frame, vertical_words, horizontal_words, h_taps, lines_
         lines.append(line)
         details.append(detail)
     return np.array(lines), details
+
+
+# ----------------------------------------------------------------------------
+# 6-bit output
+# ----------------------------------------------------------------------------
+
+DITHER_MATRIX = np.array([[0, 2], [3, 1]], dtype=np.int64)
+TOP_CODE_6BIT = 63
+
+
+def dither_threshold(x, y, frame_count):
+    # Row y, column x of the matrix, moved on by the frame count
+    x = np.asarray(x, dtype=np.int64)
+    y = np.asarray(y, dtype=np.int64)
+    return (DITHER_MATRIX[y % 2, x % 2] + frame_count) % 4
+
+
+def output_6bit(picture, frame_count, copy, first_line=0):
+    # The picture is the 8-bit RGB of one output line (1-D) or of the lines
+    # from first_line on (2-D, one row a line). The result is what vout_r,
+    # vout_g and vout_b carry.
+    picture = np.asarray(picture, dtype=np.int64)
+    if not copy:
+        return picture.copy()
+
+    lines = np.atleast_2d(picture)
+    y, x = np.indices(lines.shape)
+    threshold = dither_threshold(x, y + first_line, frame_count)
+    result = np.zeros(lines.shape, dtype=np.int64)
+    for shift in (16, 8, 0):
+        value = (lines >> shift) & 0xFF
+        code = np.minimum((value + threshold) >> 2, TOP_CODE_6BIT)
+        result |= (code << 2) << shift
+    return result.reshape(picture.shape)

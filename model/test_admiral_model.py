@@ -303,6 +303,96 @@ class FilterTest(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# 6-bit output
+# ----------------------------------------------------------------------------
+
+class DitherTest(unittest.TestCase):
+
+    def block(self, value, frame_count):
+        return model.output_6bit(np.full((2, 2), value), frame_count, True).tolist()
+
+    def test_threshold_table(self):
+        y, x = np.indices((2, 2))
+        tables = [[[0, 2], [3, 1]], [[1, 3], [0, 2]], [[2, 0], [1, 3]], [[3, 1], [2, 0]]]
+        for frame_count, table in enumerate(tables):
+            self.assertEqual(model.dither_threshold(x, y, frame_count).tolist(), table)
+            self.assertEqual(model.dither_threshold(x, y, frame_count + 4).tolist(), table)
+
+    def test_one_pixel_lit_in_each_frame(self):
+        # v = 1 gives code 1 only where t = 3
+        lit = 0x040404
+        self.assertEqual(self.block(grey(1), 0), [[0, 0], [lit, 0]])
+        self.assertEqual(self.block(grey(1), 1), [[0, lit], [0, 0]])
+        self.assertEqual(self.block(grey(1), 2), [[0, 0], [0, lit]])
+        self.assertEqual(self.block(grey(1), 3), [[lit, 0], [0, 0]])
+
+    def test_rows_are_lines(self):
+        line_one = [grey(1)] * 4
+        line_three = [grey(3)] * 4
+        self.assertEqual(model.output_6bit(line_one, 0, True, first_line=0).tolist(), [0] * 4)
+        self.assertEqual(model.output_6bit(line_one, 0, True, first_line=1).tolist(),
+                         [0x040404, 0, 0x040404, 0])
+        self.assertEqual(model.output_6bit(line_three, 0, True, first_line=2).tolist(),
+                         [0, 0x040404, 0, 0x040404])
+        self.assertEqual(model.output_6bit(line_three, 0, True, first_line=3).tolist(), [0x040404] * 4)
+
+        generator = np.random.default_rng(4)
+        frame = generator.integers(0, 1 << 24, size=(5, 6))
+        whole = model.output_6bit(frame, 3, True, first_line=7)
+        for y in range(5):
+            self.assertEqual(whole[y].tolist(),
+                             model.output_6bit(frame[y], 3, True, first_line=7 + y).tolist())
+
+    def test_ramp(self):
+        ramp = [grey(v) for v in range(8)]
+        codes = model.output_6bit(ramp, 0, True, first_line=0) & 0xFF
+        self.assertEqual((codes >> 2).tolist(), [0, 0, 0, 1, 1, 1, 1, 2])
+        codes = model.output_6bit(ramp, 2, True, first_line=1) & 0xFF
+        self.assertEqual((codes >> 2).tolist(), [0, 1, 0, 1, 1, 2, 1, 2])
+
+    def test_rounding(self):
+        # Pixel (0, 0) has t = F
+        for value, codes in ((128, [32, 32, 32, 32]), (129, [32, 32, 32, 33]),
+                             (130, [32, 32, 33, 33]), (131, [32, 33, 33, 33])):
+            seen = [self.block(grey(value), frame_count)[0][0] for frame_count in range(4)]
+            self.assertEqual(seen, [grey(code << 2) for code in codes])
+
+    def test_four_frames_average(self):
+        # The four codes of a pixel add up to v, held at 4 x 63 from 253 up
+        for value in range(256):
+            total = sum(np.array(self.block(grey(value), frame_count)) & 0xFF for frame_count in range(4))
+            self.assertEqual((total >> 2).tolist(), [[min(value, 252)] * 2] * 2)
+
+    def test_saturation(self):
+        for frame_count in range(4):
+            self.assertEqual(self.block(grey(255), frame_count), [[0xFCFCFC] * 2] * 2)
+            self.assertEqual(self.block(grey(253), frame_count), [[0xFCFCFC] * 2] * 2)
+        self.assertEqual(self.block(grey(251), 0), [[0xF8F8F8, 0xFCFCFC], [0xFCFCFC, 0xFCFCFC]])
+
+        # G = 253 where t = 3 gives 256 >> 2, held at 63 with no carry into R
+        self.assertEqual(self.block(0x00FD00, 0)[1][0], 0x00FC00)
+
+    def test_colours_apart(self):
+        # The background colour of the bench case, frame count 1
+        self.assertEqual(self.block(0xFD8102, 1), [[0xFC8000, 0xFC8404], [0xFC8000, 0xFC8004]])
+
+    def test_low_bits_zero(self):
+        generator = np.random.default_rng(6)
+        frame = generator.integers(0, 1 << 24, size=(4, 64))
+        for frame_count in range(4):
+            result = model.output_6bit(frame, frame_count, True)
+            self.assertFalse(np.any(result & 0x030303))
+            self.assertTrue(np.all(result <= 0xFCFCFC))
+
+    def test_copy_clear_passes_eight_bits(self):
+        generator = np.random.default_rng(8)
+        frame = generator.integers(0, 1 << 24, size=(3, 32))
+        for frame_count in range(4):
+            self.assertEqual(model.output_6bit(frame, frame_count, False).tolist(), frame.tolist())
+            self.assertEqual(model.output_6bit(np.zeros(32), frame_count, True).tolist(), [0] * 32)
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -337,6 +427,39 @@ class CaseFileTest(unittest.TestCase):
 
     def test_wrong_expectation_fails(self):
         self.edit("expect.hex", 1 + 1600 * 5 + 17, "000000")
+        self.assertNotEqual(vectors.check_case(self.folder), [])
+
+
+class DitherCaseFileTest(unittest.TestCase):
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp(prefix="admiral_dither_"))
+        case = next(case for case in vectors.CASES if case.dither)
+        regs, frame, coefficients, expect, summary = vectors.build_case(case, 3)
+        vectors.write_case(self.folder, case, 3, regs, frame, coefficients, expect, summary["lines_in"])
+        self.lines_out = case.lines_out
+
+    def tearDown(self):
+        for path in self.folder.iterdir():
+            path.unlink()
+        self.folder.rmdir()
+
+    def test_files_check(self):
+        self.assertEqual(vectors.check_case(self.folder), [])
+        lines = (self.folder / "dither.hex").read_text().splitlines()
+        self.assertEqual(len(lines), 1 + 4 * self.lines_out * model.OUT_W)
+        self.assertEqual(len((self.folder / "background.hex").read_text().splitlines()), 1 + 16)
+
+    def test_top_codes_reached(self):
+        _, _, _, _, _, expect = vectors.read_case(self.folder)
+        channels = {(pixel >> shift) & 0xFF for pixel in expect for shift in (16, 8, 0)}
+        self.assertTrue({253, 254, 255} <= channels)
+
+    def test_wrong_frame_fails(self):
+        path = self.folder / "dither.hex"
+        lines = path.read_text().splitlines()
+        lines[1 + 2 * self.lines_out * model.OUT_W + 5] = "000000"
+        path.write_text("\n".join(lines) + "\n")
         self.assertNotEqual(vectors.check_case(self.folder), [])
 
 

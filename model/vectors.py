@@ -178,6 +178,24 @@ def virus_content(width, lines):
     return np.where((rows + columns) % 2 == 0, base, base ^ model.RGB_MASK)
 
 
+# Ramps over the first columns, bands at the top codes, then text and picture
+RAMP_END       = 384
+TOP_BAND_WIDTH = 16
+TOP_CODES      = [0xFFFFFF, 0xFEFEFE, 0xFDFDFD, 0xFCFDFE]
+PICTURE_START  = RAMP_END + TOP_BAND_WIDTH * len(TOP_CODES)
+
+
+def dither_content(width, height, lines):
+    rows, columns = np.mgrid[0:lines, 0:width]
+    ramp = np.minimum(columns * 256 // RAMP_END, 255)
+    frame = pack_rgb(ramp, 255 - ramp, ramp // 2 + 16 * (rows % 8))
+    band = np.clip((columns - RAMP_END) // TOP_BAND_WIDTH, 0, len(TOP_CODES) - 1)
+    bands = np.array(TOP_CODES)[band]
+    frame = np.where((columns >= RAMP_END) & (columns < PICTURE_START), bands, frame)
+    frame[:, PICTURE_START:] = mixed_content(15, width - PICTURE_START, height, lines)
+    return frame
+
+
 def busy_content(width, lines):
     # Strong checkerboards on the left (text class), a faint one on the right
     rows, columns = np.mgrid[0:lines, 0:width]
@@ -204,6 +222,7 @@ class Case:
     lines_out: int
     content:   object
     settings:  dict = field(default_factory=dict)
+    dither:    bool = False
 
     def registers(self):
         values = model.scale_registers(self.width, self.height)
@@ -223,6 +242,9 @@ CASES = [
          dict(cls_grad=40, reg_hi=18, reg_lo=6, out_hsync=40, out_hblank=72)),
     Case("busy1440", 1440, 810, 16, lambda width, height, lines: busy_content(width, lines),
          dict(ctrl=model.CTRL_STRESS)),
+    Case("dither", 640, 360, 8, dither_content,
+         dict(ctrl=model.CTRL_OUT_6BIT, bg_r=0xFD, bg_g=0x81, bg_b=0x02, out_htotal=1701,
+              out_vsync=1, out_vbp=1, out_vfp=0, cls_sharp=1), dither=True),
 ]
 
 
@@ -249,6 +271,14 @@ def build_case(case, h_taps):
 # Files
 # ----------------------------------------------------------------------------
 
+def dither_expectations(regs, expect):
+    # Case lines for F = 0 to 3, then the background's 2 x 2 block for F = 0 to 3
+    frames = [model.output_6bit(expect, frame_count, True) for frame_count in range(4)]
+    colour = (regs.bg_r << 16) | (regs.bg_g << 8) | regs.bg_b
+    blocks = [model.output_6bit(np.full((2, 2), colour), frame_count, True) for frame_count in range(4)]
+    return np.array(frames), np.array(blocks)
+
+
 def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
@@ -267,6 +297,10 @@ def write_case(folder, case, h_taps, regs, frame, coefficients, expect, lines_in
                                       for select, address, word in coefficients])
     write_lines(folder / "input.hex", [f"{pixel:06X}" for pixel in frame.reshape(-1)])
     write_lines(folder / "expect.hex", [f"{pixel:06X}" for pixel in expect.reshape(-1)])
+    if case.dither:
+        frames, blocks = dither_expectations(regs, expect)
+        write_lines(folder / "dither.hex", [f"{pixel:06X}" for pixel in frames.reshape(-1)])
+        write_lines(folder / "background.hex", [f"{pixel:06X}" for pixel in blocks.reshape(-1)])
 
 
 def read_lines(path):
@@ -314,6 +348,22 @@ def check_case(folder):
         first = int(wrong[0])
         faults.append(f"{wrong.size} expected pixels differ, first at line {first // model.OUT_W}"
                       f" column {first % model.OUT_W}")
+    if (folder / "dither.hex").exists():
+        faults += check_dither(folder, regs, computed)
+    return faults
+
+
+def check_dither(folder, regs, computed):
+    frames, blocks = dither_expectations(regs, computed)
+    faults = []
+    for name, values in (("dither.hex", frames), ("background.hex", blocks)):
+        stored = [int(fields[0], 16) for fields in read_lines(folder / name)]
+        if len(stored) != values.size:
+            faults.append(f"{name} holds {len(stored)} pixels, expected {values.size}")
+            continue
+        wrong = np.flatnonzero(values.reshape(-1) != np.array(stored))
+        if wrong.size:
+            faults.append(f"{name}: {wrong.size} pixels differ, first at entry {int(wrong[0])}")
     return faults
 
 

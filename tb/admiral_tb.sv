@@ -99,6 +99,7 @@ module admiral_tb;
   localparam logic [15:0] CTRL_SOFT_RST_VIN = 16'h0004;
   localparam logic [15:0] CTRL_SOFT_RST_DP = 16'h0008;
   localparam logic [15:0] CTRL_BIST_START  = 16'h0010;
+  localparam logic [15:0] CTRL_OUT_6BIT    = 16'h0020;
 
   localparam logic [15:0] STATUS_MISSED       = 16'h0001;
   localparam logic [15:0] STATUS_COEF_DROP    = 16'h0002;
@@ -200,6 +201,7 @@ module admiral_tb;
   `include "tb/admiral_tb_monitor.svh"
   `include "tb/admiral_tb_tests.svh"
   `include "tb/admiral_tb_resets.svh"
+  `include "tb/admiral_tb_dither.svh"
 
   // ==========================================================================
   // SRAM access checks
@@ -257,6 +259,7 @@ module admiral_tb;
       "dr08":   test_dr08();
       "coef":   test_coef();
       "frames": test_frames();
+      "dither": test_dither();
       default:  report_error({"unknown test ", test_name});
     endcase
 

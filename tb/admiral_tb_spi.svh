@@ -10,7 +10,7 @@ logic [15:0] mirror [0:127];
 
 function automatic logic [15:0] register_mask(input logic [6:0] address);
   case (address)
-    REG_CTRL:                      return 16'h000F;
+    REG_CTRL:                      return 16'h002F;
     REG_IN_WIDTH, REG_IN_HEIGHT:   return 16'h0FFF;
     REG_H_STEP, REG_H_INIT:        return 16'hFFFF;
     REG_V_STEP, REG_V_INIT:        return 16'hFFFF;
