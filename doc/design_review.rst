@@ -12,8 +12,9 @@ began. Each finding below was shown with a concrete failing case, worked
 through the architecture step by step or recomputed from the PDK's files, and the architecture
 was then fixed. Findings DR-01 to DR-13 come from the review of the architecture,
 DR-14 to DR-18 from the same review of later changes to it, DR-19 from a
-failing bench run, and DR-20 to DR-26 from a read of release 1.1 and a
-rebuild of it from a clean checkout.
+failing bench run, DR-20 to DR-26 from a read of release 1.1 and a
+rebuild of it from a clean checkout, and DR-27 from the change request of
+release 1.3.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -335,3 +336,17 @@ The findings are listed below.
      - Reports and records name the run by number and commit.
      - Report headers.
      - Closed.
+   * - DR-27
+     - Change request of release 1.3: the second-source 1600 x 900 panel
+       takes 6 bits a colour, and 8-bit output truncated to 6 bits shows
+       banding in flat gradients.
+     - Blocks a requirement
+     - CTRL.OUT_6BIT selects an ordered dither to 6 bits ahead of the
+       output registers (section 9.1), copied at the output frame start as
+       it reaches the output registers, so that no frame is mixed. Made as
+       a functional ECO on the routed release 1.2 layout: 18 registers and
+       253 gates added, 85 gates removed, no other cell moved.
+     - The bench's 6-bit run against the model, the deliberate faults in
+       the new logic, the equivalence of the final netlist with the RTL and,
+       with the bit held clear, with release 1.2, and the sign-off run.
+     - Open.

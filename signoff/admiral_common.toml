@@ -167,10 +167,11 @@ reason = "test_mode is a board strap that changes only while rst_n is low"
 # Power
 # ============================================================================
 
-# The power-virus run over its steady output lines; the power comparison
-# passes the other workloads with -D workload=...
+# The power-virus run over its steady output lines, with the 6-bit output
+# on so that the dither logic toggles too; the power comparison passes the
+# other workloads with -D workload=...
 [vars]
-workload = "+test=virus +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95"
+workload = "+test=virus +out_6bit +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95"
 
 [power]
 workload = "$workload"
@@ -186,3 +187,44 @@ to_ns    = "steady_end_ns"
 [[rebuilt]]
 committed = "signoff/admiral_eco.toml"
 built     = "build/change/admiral_eco.toml"
+
+# Deliberate faults in the release 1.3 logic: each must fail the 6-bit run
+[[fault]]
+patch = "tests/faults/ctrl_out_6bit_readback_lost.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_copy_every_cycle.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_frame_count_stuck.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_frame_delay_short.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_low_bits_kept.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_matrix_swapped.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_saturation_dropped.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_x_not_reset.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_y_not_reset.patch"
+fails = "bench:run/test=dither"
+
+[[fault]]
+patch = "tests/faults/dither_y_not_toggled.patch"
+fails = "bench:run/test=dither"

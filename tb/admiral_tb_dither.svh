@@ -127,6 +127,20 @@ function automatic void dither_line_end();
   dither_y = dither_y + 1;
 endfunction
 
+// 6-bit value of a pixel at column x of line y in the frame in progress, for
+// runs whose expected lines are 8-bit
+function automatic logic [23:0] dither_expected(input logic [23:0] rgb, input int x, input int y);
+  logic [23:0] result;
+  int          threshold;
+  int          sum;
+  threshold = (2 * ((x % 2) ^ (y % 2)) + y % 2 + dither_frame) % 4;
+  for (int colour = 0; colour < 3; colour++) begin
+    sum = int'(rgb[8 * colour +: 8]) + threshold;
+    result[8 * colour +: 8] = sum > 255 ? 8'hFC : 8'(sum & 'hFC);
+  end
+  return result;
+endfunction
+
 // A frame start can come in the cycle after a line's last pixel, so that
 // line is closed first
 always @(negedge clk_core) begin

@@ -64,6 +64,7 @@ logic    tail_zero;
 // Expected pixels of a flat input, for every line
 logic        expect_flat        = 1'b0;
 logic [23:0] expect_flat_colour = 24'd0;
+logic        expect_6bit        = 1'b0;
 
 // Throughput: scaled pixels over active cycles of locked lines below figure_lines
 logic    figure_on     = 1'b0;
@@ -176,6 +177,8 @@ function automatic bit expected_at(input int k, input int j, output logic [23:0]
   end
   if (k < expect_lines) begin
     value = expect_pixels[k * OUT_W + j];
+    if (expect_6bit)
+      value = dither_expected(value, j, k);
     return 1;
   end
   value = 24'd0;

@@ -131,6 +131,18 @@ task automatic test_virus();
   if (name == "virus")
     check(case_ctrl[1], "the virus case does not set STRESS");
 
+  // With +out_6bit the power runs also load the dither. A data-path reset
+  // clears F, so the bench counts it from there.
+  if ($test$plusargs("out_6bit")) begin
+    monitor_stop();
+    write_ctrl(case_ctrl | CTRL_SCALER_EN | CTRL_OUT_6BIT | CTRL_SOFT_RST_DP);
+    dither_start(DITHER_NONE);
+    write_ctrl(case_ctrl | CTRL_SCALER_EN | CTRL_OUT_6BIT);
+    timing_known = 1'b0;
+    monitor_start(WATCH_LOCKED);
+    expect_6bit = 1'b1;
+  end
+
   frame_delay_ns = coefficients_ns() - video_htotal * vin_period_ns + 1000.0;
   if (frame_delay_ns < 0.0)
     frame_delay_ns = 0.0;
