@@ -1326,7 +1326,9 @@ take (scaled, BG or 0) is reduced to 6 bits by an ordered dither::
   the first cycle of the frame. The copy of OUT_6BIT is taken in that cycle
   (section 3.2 of the Interface Specification), so that no frame is mixed. The
   data-path reset clears the copy, and the frame start that ends the reset
-  loads it again.
+  loads it again. Where locked output turns to free run inside its sync
+  lines, the free-run frame starts while vout_vs stays high, so that frame
+  start counts although vout_vs does not rise.
 
 t takes each value 0 to 3 once in every 2 x 2 block of pixels and once at
 each pixel over four consecutive frames, so an area or four frames of a flat
