@@ -37,7 +37,7 @@ set held_low [expr {[info exists ::env(HOLD_LOW)] ? $::env(HOLD_LOW) : ""}]
 foreach register $held_low {
   set found {}
   foreach inst [$block getInsts] {
-    if {[lindex [split [$inst getName] \$] 0] eq $register
+    if {[string map {\\ {}} [lindex [split [$inst getName] \$] 0]] eq $register
         && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
       lappend found $inst
     }
