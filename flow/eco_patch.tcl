@@ -24,6 +24,12 @@ proc find_inst {name} {
   return $inst
 }
 
+# New names take the base layout's escapes, so that the DEF, the netlist and
+# the parasitics name them alike
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -72,7 +78,7 @@ foreach leaf $eco_leaves {
 proc patch_net {name} {
   global block nets
   if {![dict exists $nets $name]} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block [escaped $name]]
     if {$net eq "NULL"} {
       error "net $name exists in the base layout"
     }
@@ -88,7 +94,7 @@ proc patch_net {name} {
 set added {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] [escaped $name]]
   if {$inst eq "NULL"} {
     error "cell $name exists in the base layout"
   }
@@ -111,7 +117,7 @@ foreach register $eco_registers {
   if {![dict exists $scan_twin $master_name]} {
     error "register $name is a $master_name, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] [escaped $name]]
   if {$inst eq "NULL"} {
     error "register $name exists in the base layout"
   }
