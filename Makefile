@@ -639,8 +639,8 @@ signoff:
 POWER_CONFIG      ?= signoff/admiral.toml
 POWER_DIR         ?= $(BUILD)/signoff/power
 VIRUS_WORKLOAD    ?=
-FULL1600_WORKLOAD ?= +test=virus +out_6bit +case=full1600 +vin_htotal=1760
-BUSY1440_WORKLOAD ?= +test=virus +out_6bit +case=busy1440 +vin_htotal=2080
+FULL1600_WORKLOAD ?= +test=virus +case=full1600 +vin_htotal=1760
+BUSY1440_WORKLOAD ?= +test=virus +case=busy1440 +vin_htotal=2080
 
 .PHONY: power-compare ir-hotspots test-ir-hotspots
 

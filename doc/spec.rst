@@ -1353,10 +1353,12 @@ largest upscale (H_STEP = V_STEP = 0x0CCD). The run prints the duty of each
 SRAM port and fails below 95%, fails on any missed window, and prints the
 figure pixels_per_cycle, scaled output pixels over core cycles within active
 output lines, which must be at least 1.0. Power is taken at the typical corner
-over its steady window. From release 1.3 the power runs of the virus and of
-the two modes below set CTRL.OUT_6BIT after a data-path reset, so that the
-dither of section 9.1 switches with every output pixel, and the bench checks
-their output as 6-bit; the bench's own virus run keeps the bit clear.
+over its steady window. The virus keeps CTRL.OUT_6BIT clear. With it set
+(plusarg +out_6bit, after a data-path reset, with the output checked as
+6-bit) the dither of section 9.1 switches with every output pixel, but the
+output registers' two low bits stand still, and the virus draws less in the
+core as well as in the pads (run 20 of the run records: 169.0 mW against
+183.5 mW, and 112.46 mW against 112.49 mW without the pads).
 
 The virus keeps all SRAM ports busy, but its input path is idle for 96% of
 each line and its filter data changes in only one cycle of five. Two legal

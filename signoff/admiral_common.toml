@@ -167,11 +167,12 @@ reason = "test_mode is a board strap that changes only while rst_n is low"
 # Power
 # ============================================================================
 
-# The power-virus run over its steady output lines, with the 6-bit output
-# on so that the dither logic toggles too; the power comparison passes the
-# other workloads with -D workload=...
+# The power-virus run over its steady output lines, with OUT_6BIT clear:
+# with it set, the output registers' two low bits stand still, and the
+# virus draws less in the core and in the pads. The power comparison passes
+# the other workloads with -D workload=...
 [vars]
-workload = "+test=virus +out_6bit +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95"
+workload = "+test=virus +duty_from_ns=190000 +duty_to_ns=340000 +duty_min=95"
 
 [power]
 workload = "$workload"

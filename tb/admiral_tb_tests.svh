@@ -131,8 +131,8 @@ task automatic test_virus();
   if (name == "virus")
     check(case_ctrl[1], "the virus case does not set STRESS");
 
-  // With +out_6bit the power runs also load the dither. A data-path reset
-  // clears F, so the bench counts it from there.
+  // +out_6bit gives the power of 6-bit output. A data-path reset clears F,
+  // so the bench counts it from there.
   if ($test$plusargs("out_6bit")) begin
     monitor_stop();
     write_ctrl(case_ctrl | CTRL_SCALER_EN | CTRL_OUT_6BIT | CTRL_SOFT_RST_DP);
