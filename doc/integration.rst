@@ -153,6 +153,13 @@ Specification, section 1.1, which the chip is signed off to. In short:
 * spi_cs_n and spi_mosi must settle within 20 ns of the falling clk_spi edge,
   and spi_miso settles within 30 ns of the rising edge into 10 pF.
 
+An 18-bit panel connects to vout_r[7:2], vout_g[7:2] and vout_b[7:2], and
+software sets CTRL.OUT_6BIT (Admiral-SCL Interface Specification, section
+3.1). The chip then dithers each colour to 6 bits (Admiral-SCL
+Specification, section 9.1) and drives the two low bits of each colour low.
+The copy of the bit changes only at an output frame start, and the pin
+timing is the same in both modes.
+
 At the slow corner the clk_vin pad takes 1.19 ns from the port and its tree
 1.08 ns to 1.13 ns more to the input registers, within the specification's
 2.0 ns (Admiral-SCL Specification, section 6.2). Each input bit carries hold
