@@ -10,29 +10,31 @@ Admiral-SCL Integration Notes
 Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
 ``admiral`` with its own pad ring. It takes 24-bit RGB from a DVI receiver,
 drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
-programmed over SPI. Ports and registers are specified in the Admiral-SCL
-Interface Specification, and the position of every pad in the Admiral-SCL
-Pad Order. Figures below come from run 16 of the run records, ``make
-signoff`` from a clean checkout of commit f2d17c3 (RTL of commit e7c8e70),
-unless another run is named. The sign-off command passes on that layout with
-the release bars, and the open items are in section 7.
+programmed over SPI. Release 1.3 adds a 6-bit output for 18-bit panels, as
+a functional ECO on the routed layout of release 1.2. Ports and registers
+are specified in the Admiral-SCL Interface Specification, and the position
+of every pad in the Admiral-SCL Pad Order. Figures below come from run 21 of
+the run records, a whole sign-off run with ``--record`` on the layout of
+commit 779edb7, and from the project's own steps on the same build, unless
+another run is named. The clean checkout of the release made the same DEF
+and GDS byte for byte. The open items are in section 7.
 
 
 1. Die and Pad Ring
 ===================
 
-The die is square. Its size in run 16 is given below.
+The die is square. Its size in run 21 is given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run 16
+     - Run 21
    * - Die
      - 3,045 x 3,045 um (9.27 mm2)
    * - Core
-     - 2,334.7 x 2,332.3 um, utilization 53.7%
+     - 2,334.7 x 2,332.3 um, utilization 53.8%
    * - Pads
      - 83: 65 signal pads and 18 supply pads
    * - Pad cells
@@ -50,7 +52,7 @@ north, clk_core and the test pins on the south. Bond pad centers, pad cells
 and supply pairs are listed in the Admiral-SCL Pad Order, which the
 pad-order generator (``make pad-order``) writes from the flow settings and the
 routed layout after checking the order against the specification's rules.
-Its positions are those of the layout of run 16. The die is 1 um smaller
+Its positions are those of the layout of run 21, the same as release 1.2's. The die is 1 um smaller
 than in release 1.1, because synthesis of the scoped crossing constraints
 gave 27 fewer cells, so the north and east pads moved 1 um inward. No package or bond diagram
 is part of the hand-off. vin_hs has a pad but is not
@@ -69,7 +71,7 @@ drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
 
 Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
 testbench on the routed netlist: the power virus and the two busiest legal
-modes, full1600 and busy1440 (all on the layout of run 16). The pad cells are reported as one
+modes, full1600 and busy1440 (all on the layout of run 21). The pad cells are reported as one
 figure, not split between VDD and IOVDD, and the rest is drawn from VDD. IR
 drop is the static drop of each core rail at the workload's own power.
 
@@ -84,32 +86,40 @@ drop is the static drop of each core rail at the workload's own power.
      - IR drop VDD (%)
      - IR drop VSS (%)
    * - virus
-     - 183.4
+     - 183.5
      - 71.1
-     - 112.3
-     - 0.272
+     - 112.5
+     - 0.273
+     - 0.275
+   * - virus, OUT_6BIT set (run 20)
+     - 169.0
+     - 56.5
+     - 112.5
+     - 0.273
      - 0.275
    * - full1600
-     - 137.6
+     - 137.7
      - 70.8
-     - 66.8
+     - 66.9
      - 0.208
      - 0.190
    * - busy1440
-     - 219.2
+     - 219.4
      - 92.1
-     - 127.1
-     - 0.331
+     - 127.3
+     - 0.332
      - 0.312
 
 The specification's limit is 1.6% of 1.2 V (19.2 mV) on each rail at the
-virus power, which is 2% at 1.25 times that power (229.2 mW). busy1440 draws
-more than the virus but less than 229.2 mW (section 7). At 1.25 times its own
-power busy1440 drops 0.414% on VDD and 0.390% on VSS, against 2% (Admiral-SCL
-IR Report). The hot spots of the virus before the grid fixes, each with its
-cause, its fix and its drop in run 16, are listed in the Admiral-SCL IR Hot
-Spots and Fixes. Clock buffers are not spread: a spreading step lowered no
-drop, and in run 16 no mesh cell draws more than 0.11 mW of clock power. The IR-drop analysis
+virus power, which is 2% at 1.25 times that power (229.4 mW). busy1440 draws
+more than the virus but less than 229.4 mW (section 7). At 1.25 times its own
+power busy1440 drops 0.414% on VDD and 0.391% on VSS, against 2% (Admiral-SCL
+IR Report). The virus keeps OUT_6BIT clear, since with it set the output
+registers' low bits stand still and the chip draws less. The hot spots of
+the virus before the grid fixes, each with its cause, its fix and its drop
+in run 21, are listed in the Admiral-SCL IR Hot Spots and Fixes. Clock
+buffers are not spread: a spreading step lowered no drop, and in run 16 no
+mesh cell draws more than 0.11 mW of clock power. The IR-drop analysis
 covers VDD and VSS of the core only. The IO supplies were not analysed.
 
 
@@ -165,7 +175,7 @@ At the slow corner the clk_vin pad takes 1.19 ns from the port and its tree
 2.0 ns (Admiral-SCL Specification, section 6.2). Each input bit carries hold
 delay, which shift mode needs in any case. The worst input bit keeps 0.59 ns
 of setup slack in func and 0.90 ns of hold slack in shift at the slow corner
-(make input-bus on the layout of run 16).
+(make input-bus on the layout of run 21).
 
 
 4. Resets
@@ -214,9 +224,11 @@ held at 0 in func and bist mode.
 Full scan covers every register except the SRAM contents, in 8 chains. Chain
 k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. Its first register is
 the capture register of vin_r[k], 82 um from that pad, and its last the
-output register of vout_r[k], 8 to 19 um from the shift multiplexer. In run 16
+output register of vout_r[k], 8 to 19 um from the shift multiplexer. In run 21
 the chains hold 635 to 642 flops, within the specification's 10 flops of each
-other, with 102.4 mm of flop-to-flop wiring and no hop over 1,246 um.
+other, with 105.9 mm of flop-to-flop wiring and no hop over 1,246 um. The
+ECO put its 18 registers into chains 0, 2, 3, 4 and 7 without lengthening
+the longest chain.
 
 For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
 every register, the clk_vin and clk_spi domains included. clk_vin and clk_spi
@@ -224,7 +236,7 @@ are not used. scan_en at 1 shifts and at 0 captures. The tester drives the
 inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
 outputs 10 ns before the next one. The reset synchronizers pass rst_n
 straight through in shift mode, so rst_n must stay high while a pattern is
-shifted. The scan shift simulation of the run 16 netlist shifts all 8 chains
+shifted. The scan shift simulation of the run 21 netlist shifts all 8 chains
 in 3,210 cycles at 25 MHz.
 
 5.2 Memory BIST
@@ -244,7 +256,7 @@ started in one of two ways:
 
 BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
 (Admiral-SCL Interface Specification, section 4.2). The coefficients must be
-written again after a run. In run 16 the BIST simulation of the final netlist
+written again after a run. In run 21 the BIST simulation of the final netlist
 ended after 20,492 cycles with DONE set and FAIL at 0.
 
 
@@ -292,9 +304,9 @@ the slow and fast corners. The timing extraction does not see the metal fill
 (Admiral-SCL Specification, section 4.4). Fill keeps 2 um from every clock
 wire on its own layer and 1 um on the layers above and below. Extracted again
 with the fill of the final GDS as grounded metal, the layout still meets
-setup and hold in every mode and corner (run 16: setup +0.473 ns, hold
-+0.091 ns), and no scan input path moves by more than 0.011 ns, so the views
-without fill stand.
+setup and hold in every mode and corner (run 21: setup +0.243 ns on a new
+path of the ECO into vout_r[6], hold +0.091 ns), and no scan input path
+moves by more than 0.011 ns, so the views without fill stand.
 
 The hand-off also includes the Admiral-SCL Pad Order, the Admiral-SCL Timing
 Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
@@ -303,8 +315,8 @@ Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
 7. Open Items
 =============
 
-Every check of the sign-off command passes on the layout of run 16, with
-the release bars. The item below remains open, with its figure.
+Every check of the sign-off command passes on the layout of run 21. The
+item below remains open, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +325,8 @@ the release bars. The item below remains open, with its figure.
    * - Item
      - Figure
    * - Busiest load
-     - busy1440 draws 219.2 mW against the virus's 183.4 mW, and 13.2 mW in
+     - busy1440 draws 219.4 mW against the virus's 183.5 mW, and 13.3 mW in
        the filters against 8.3 mW, though less than 1.25 times the virus
-       power (229.2 mW). IR drop of every workload is within the limit
-       (busy1440: VDD 0.331%, VSS 0.312%; at 1.25 times its own power
-       0.414% and 0.390%, against 2%).
+       power (229.4 mW). IR drop of every workload is within the limit
+       (busy1440: VDD 0.332%, VSS 0.312%; at 1.25 times its own power
+       0.414% and 0.391%, against 2%).
