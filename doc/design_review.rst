@@ -349,4 +349,4 @@ The findings are listed below.
      - The bench's 6-bit run against the model, the deliberate faults in
        the new logic, the equivalence of the final netlist with the RTL and,
        with the bit held clear, with release 1.2, and the sign-off run.
-     - Open.
+     - Closed: release 1.3 (run 22, SIGNOFF PASS with the release bars).

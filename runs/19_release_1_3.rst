@@ -256,3 +256,185 @@ registers' two low bits and their pads stand still, and the load is lower
 in the core too. The virus therefore keeps the bit clear, and the
 specification (section 10) says so. It draws 0.16 mW more than in release
 1.2.
+
+7. Run 21: whole sign-off with --record
+---------------------------------------
+
+Run 21 is ``signoff run signoff/admiral.toml -j 12 --record`` in a checkout
+of commit 779edb7, after ``make gds handoff`` there. It took 3,579 s and
+wrote ``runs/signoff.csv`` (commit fc8c475)::
+
+    PASS  lock rebuilt design size structure antenna placement frozen
+          crossings equiv bench grid parasitics electrical slack corners
+          coverage constrained clocks exceptions sdc macros power routing
+          gatesim ir rtl mutants lvs goals
+    PASS  drc          3 of 3 items passed, 2890 s
+    PASS  faults       10 of 10 items passed, 681 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=34815 die_area_um2=9.272e+06 core_area_um2=5.4452e+06
+             cell_area_um2=7.1494e+05 wire_length_um=3.3297e+06 power_mw=183.54
+             setup_slack_ns=0.56817 hold_slack_ns=0.086054 timed_endpoints=45289
+    SIGNOFF PASS admiral: 32 passed; not applicable: levels, record
+
+Against release 1.2 (run 17):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2, run 17
+     - Release 1.3, run 21
+   * - Cells synthesized from the RTL
+     - 34,839
+     - 34,815
+   * - Cell area
+     - 712,050 um2
+     - 714,940 um2
+   * - Wire length
+     - 3.300 m
+     - 3.330 m
+   * - Setup slack, func and bist, slow
+     - +0.568 ns
+     - +0.568 ns
+   * - Setup slack, shift, slow
+     - +1.526 ns
+     - +1.520 ns
+   * - Hold slack, fast
+     - +0.086 ns
+     - +0.086 ns
+   * - Virus power
+     - 183.38 mW
+     - 183.54 mW
+   * - IR drop, VDD and VSS
+     - 0.272%, 0.275%
+     - 0.273%, 0.275%
+   * - Timed endpoints
+     - 45,109
+     - 45,289
+
+The synthesis of the changed RTL counts 24 cells fewer than release 1.2's,
+since synthesis restructures the whole netlist. The layout does not use that
+netlist's structure: it keeps release 1.2's cells and adds the patch. The
+worst setup and hold paths are those of release 1.2, the hold path
+(coef_memory queue_data[10] to the horizontal SRAM's A_DIN[10]) at
++0.0861 ns against +0.0856 ns. The 30 mm of added wire was not
+broken down by net. The
+sign-off equiv check proved every register and output of the final netlist
+equal to the synthesis of the changed RTL, and the rtl check gave the note
+of release 1.2 again: 334 of 18,497 compare points rest on 20,000 random
+cycles (horizontal filter registers, unchanged by this release).
+
+The project's own steps ran on the same build in that checkout
+(``scripts/signoff.sh``'s steps called one by one):
+
+::
+
+    PASS  check-base  0 s
+    PASS  equiv-final  27 s
+    PASS  equiv-hold  7 s
+    PASS  test-equiv-eco  169 s
+    PASS  check-floorplan  8 s
+    PASS  scan-sim  15 s
+    PASS  reset-sim  9 s
+    PASS  bist-sim  5 s
+    PASS  timeout-sim  2 s
+    PASS  ir-hotspots  12 s
+    FAIL  power-compare  654 s
+          FAIL full1600: filters 10.75 mW is not below virus's 8.33 mW
+          FAIL busy1440: total 219.39 mW is not below virus's 183.54 mW;
+               filters 13.25 mW is not below virus's 8.33 mW
+    PASS  timing-report  192 s
+    PASS  ir-report  9 s
+    PASS  fill-coupling  533 s
+          PASS func slow setup 0.568 -> 0.243 ns, hold 0.288 -> 0.291 ns
+          PASS func fast setup 2.443 -> 2.444 ns, hold 0.086 -> 0.091 ns
+          PASS shift slow setup 1.520 -> 1.268 ns, hold 0.288 -> 0.291 ns
+          PASS shift fast setup 6.653 -> 6.579 ns, hold 0.086 -> 0.091 ns
+          PASS bist slow setup 0.568 -> 0.243 ns, hold 0.288 -> 0.291 ns
+          PASS bist fast setup 2.443 -> 2.444 ns, hold 0.086 -> 0.091 ns
+    PASS  pad-order  1 s
+
+With the fill extracted, the worst setup path is a new one of the ECO, from
+the dither's threshold through its adder into vout_r[6] at the south edge,
+at +0.243 ns in func and bist. Without fill it is not among the five worst
+setup endpoints, which end at +1.128 ns, so the fill costs it at least
+0.88 ns; its largest added loads are 19 fF and 13 fF on two of its wires.
+In release 1.2 the worst path with fill was the line writer's at +0.473 ns,
+which it still is among the old paths. No scan input path moves by more
+than 0.011 ns.
+
+power-compare fails as listed in ``signoff/pending``, with figures within
+0.2 mW of release 1.2's. The floorplan check gave the scan chains as 635 to
+642 flops, heads 82 um from the pads, tails 8 to 19 um from the shift
+multiplexers, 105.9 mm of flop-to-flop wiring (102.4 mm in release 1.2)
+and no hop over 1,246 um. ``doc/timing.rst``, ``doc/ir_report.rst``,
+``doc/hotspots.rst`` (each hot spot within 0.01 mV of run 16) and
+``runs/21_worst_paths.rst`` come from this run. ``make input-bus`` on the
+same layout gave the clk_vin tree at 1.08 to 1.13 ns and the worst input
+bit at +0.585 ns of func setup and +0.897 ns of shift hold, as in release 1.2.
+
+8. Run 22: release 1.3
+----------------------
+
+Run 22 is ``make signoff SIGNOFF_JOBS=14`` from a clean clone of commit
+fc8c475, which adds run 21's ``runs/signoff.csv`` and documents to commit
+779edb7, with an empty build folder. The rebuild took about 26 minutes. Its
+base DEF was release 1.2's (MD5 efc5f605bcf67dc1266e9719994cd339), and its
+final DEF (MD5 079fb6487faf8a40eee24128e7f3a81f) and GDS (MD5
+866309256f778ff32954361b9e7fe475) are the same files as run 21's. The
+sign-off command ran with the release bars and ended after about 57
+minutes::
+
+    PASS  lock rebuilt design size structure antenna frozen placement bench
+          grid equiv crossings parasitics electrical routing coverage slack
+          corners macros constrained clocks sdc exceptions power gatesim ir
+          mutants rtl lvs goals
+    PASS  drc          3 of 3 items passed, 2680 s
+            note: the kit's extra rules were not run: this is a release of
+                  over 10,000 cells
+    PASS  faults       10 of 10 items passed, 697 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: synth_cells=34815 cell_area_um2=7.1494e+05
+             wire_length_um=3.3297e+06 power_mw=183.54 setup_slack_ns=0.56817
+             hold_slack_ns=0.086054
+    SIGNOFF PASS admiral: 33 passed; not applicable: levels
+
+Its own steps then began::
+
+    PASS  check-base  1 s
+    PASS  equiv-final  17 s
+    PASS  equiv-hold  5 s
+
+The remaining own steps (the wrong patches, the floorplan check, the
+netlist simulations, the IR regions, the power comparison, the reports,
+fill coupling and the pad order) were still running when the release
+documents were committed, and their results are not part of this record.
+They ran on the same DEF, GDS and sign-off figures in run 21's checkout
+(section 7).
+
+9. Stricter antenna deck
+------------------------
+
+The stricter antenna deck, as ``signoff help closing`` gives it for
+ihp-sg13g2, ran on run 21's GDS (MD5 866309256f778ff32954361b9e7fe475,
+the same file as run 22's): 31 rule categories and no marker, 2,541 s. The
+PDK's extra DRC rules were not run on release 1.3's GDS (section 10).
+
+10. Not done, and limits seen
+-----------------------------
+
+- The PDK's extra DRC rules (about 80 minutes) were not run on release
+  1.3's GDS. They passed on release 1.2's, and the ECO adds cells and
+  wires only in the core, where the main deck and the router's checks
+  pass.
+- The GDS still holds five no-fill polygons of 5,354 to 7,956 points (Metal3
+  to Metal5, datatype 23), over 4,095 but within the GDSII limit of 8,191.
+- Equivalence against the RTL gives no answer, rather than a difference,
+  for a fault inside the dither arithmetic (section 3). The bench run
+  ``test=dither`` and its ten faults cover that logic instead.
+- The bench does not cover free run with OUT_VSYNC = 0, where F has no
+  vout_vs edge to count, the pixels of black lines in 6-bit mode (only their
+  bits 1 and 0 are checked), or a whole 900-line 6-bit frame.
+- The two mutants of release 1.2 (a class decision register that is never
+  reset, a scan tie held at 1) still survive the sign-off command's draw.
