@@ -400,16 +400,23 @@ minutes::
              hold_slack_ns=0.086054
     SIGNOFF PASS admiral: 33 passed; not applicable: levels
 
-Its own steps then began::
+The sign-off step took 3,386 s. The own steps that had ended when the
+release documents were committed::
 
     PASS  check-base  1 s
     PASS  equiv-final  17 s
     PASS  equiv-hold  5 s
+    PASS  test-equiv-eco  155 s
+    PASS  check-floorplan  10 s
+    PASS  scan-sim  17 s
+    PASS  reset-sim  9 s
+    PASS  bist-sim  6 s
+    PASS  timeout-sim  2 s
+    PASS  ir-hotspots  10 s
 
-The remaining own steps (the wrong patches, the floorplan check, the
-netlist simulations, the IR regions, the power comparison, the reports,
-fill coupling and the pad order) were still running when the release
-documents were committed, and their results are not part of this record.
+The power comparison, the timing and IR reports, fill coupling and the pad
+order were still running then, and their results are not part of this
+record.
 They ran on the same DEF, GDS and sign-off figures in run 21's checkout
 (section 7).
 
