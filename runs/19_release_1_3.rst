@@ -415,10 +415,33 @@ release documents were committed::
     PASS  ir-hotspots  10 s
 
 The power comparison, the timing and IR reports, fill coupling and the pad
-order were still running then, and their results are not part of this
-record.
-They ran on the same DEF, GDS and sign-off figures in run 21's checkout
-(section 7).
+order were still running then, and the end of that session stopped them. They
+were run again afterwards, one by one in the order of ``make signoff``, on
+the same build folder of run 22 and with the same commands
+(``make power-compare``, ``timing-report``, ``ir-report``, ``fill-coupling``
+and ``pad-order``, the last compared with the committed pad order)::
+
+    FAIL  power-compare  712 s
+          FAIL full1600: filters 10.75 mW is not below virus's 8.33 mW
+          FAIL busy1440: total 219.39 mW is not below virus's 183.54 mW;
+               filters 13.25 mW is not below virus's 8.33 mW
+    PASS  timing-report  174 s
+    PASS  ir-report  7 s
+    PASS  fill-coupling  516 s
+    PASS  pad-order  2 s
+
+So run 22's own steps passed 14 of 15, the power comparison failing as
+``signoff/pending`` lists it, with run 21's figures. The timing report and the
+IR report that run 22 generated equal the committed ones of run 21 line by
+line, apart from the line that names the run, and its IR drop maps are the
+same files. Fill coupling gave run 21's figures::
+
+    PASS func slow setup 0.568 -> 0.243 ns, hold 0.288 -> 0.291 ns
+    PASS func fast setup 2.443 -> 2.444 ns, hold 0.086 -> 0.091 ns
+    PASS shift slow setup 1.520 -> 1.268 ns, hold 0.288 -> 0.291 ns
+    PASS shift fast setup 6.653 -> 6.579 ns, hold 0.086 -> 0.091 ns
+    PASS bist slow setup 0.568 -> 0.243 ns, hold 0.288 -> 0.291 ns
+    PASS bist fast setup 2.443 -> 2.444 ns, hold 0.086 -> 0.091 ns
 
 9. Stricter antenna deck
 ------------------------
