@@ -528,7 +528,8 @@ task automatic test_dr05();
 endtask
 
 // ============================================================================
-// test=dr06: memory BIST in func mode and in bist mode, input clock in shift mode
+// test=dr06: memory BIST in func mode and in bist mode, input clock and blanking
+// outputs in shift mode
 // ============================================================================
 
 // Sessions of the SRAM models: 1 func, 2 bist, 3 bist with a single-port
@@ -612,6 +613,26 @@ task automatic shift_video_frame(input int lines, input int width, input int hto
   video_idle();
 endtask
 
+// In shift mode vout_r shows the scan outputs, and each chain ends at the
+// output register of its vout_r bit (specification, section 11.1). With
+// scan_en low that register loads as in func mode, so outside the active
+// area vout_r is 0 (section 9). In the RTL the chains are not yet stitched
+// and the scan outputs are tied low, which reads 0 there too.
+bit shift_blank_watch = 1'b0;
+int shift_blank_samples;
+int shift_blank_wrong;
+
+always @(negedge clk_core) begin
+  if (shift_blank_watch && !vout_de) begin
+    shift_blank_samples = shift_blank_samples + 1;
+    if (vout_r !== 8'h00) begin
+      if (shift_blank_wrong == 0)
+        report_error($sformatf("shift mode: vout_r is 0x%02h outside the active area", vout_r));
+      shift_blank_wrong = shift_blank_wrong + 1;
+    end
+  end
+end
+
 // Shift mode with clk_vin stopped: the input domain runs on clk_core at
 // 25 MHz, so an input frame start on the vin pins ends the free-run frame
 task automatic shift_input_run();
@@ -637,6 +658,9 @@ task automatic shift_input_run();
   #(core_period_ns / 4.0);
   spi_cs_n = 1'b0;
   rst_n = 1'b1;
+  shift_blank_samples = 0;
+  shift_blank_wrong = 0;
+  shift_blank_watch = 1'b1;
   shift_spi_stream(CTRL_SCALER_EN);
 
   // After the sync lines of the reset frame, one input frame
@@ -664,6 +688,10 @@ task automatic shift_input_run();
   note($sformatf("shift mode: vout_vs rose %0d cycles after the first input pixel", waited));
   check(rose, $sformatf("shift mode: no vout_vs within %0d cycles of an input frame start with clk_vin stopped",
                         limit));
+  shift_blank_watch = 1'b0;
+  note($sformatf("shift mode: vout_r read 0 in %0d of %0d cycles outside the active area",
+                 shift_blank_samples - shift_blank_wrong, shift_blank_samples));
+  check(shift_blank_samples > 1000, "shift mode: too few cycles outside the active area to judge vout_r");
 
   // Back to func mode at 100 MHz
   spi_cs_n = 1'b1;
