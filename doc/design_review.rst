@@ -13,8 +13,8 @@ through the architecture step by step or recomputed from the PDK's files, and th
 was then fixed. Findings DR-01 to DR-13 come from the review of the architecture,
 DR-14 to DR-18 from the same review of later changes to it, DR-19 from a
 failing bench run, DR-20 to DR-26 from a read of release 1.1 and a
-rebuild of it from a clean checkout, and DR-27 from the change request of
-release 1.3.
+rebuild of it from a clean checkout, DR-27 from the change request of
+release 1.3, and DR-28 from a netlist simulation of release 1.3 in shift mode.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -350,3 +350,18 @@ The findings are listed below.
        the new logic, the equivalence of the final netlist with the RTL and,
        with the bit held clear, with release 1.2, and the sign-off run.
      - Closed: release 1.3 (run 22, SIGNOFF PASS with the release bars).
+   * - DR-28
+     - In shift mode with scan_en high, the chains shift through the
+       registers that drive the SRAMs' memory enables and BIST_EN, so the
+       SRAMs are accessed during shift, with BIST_EN changing beside
+       accesses against the macro's two-cycle rule (section 11.3). Seen on the
+       release 1.3 final netlist: zeros shifted in for 1,024 cycles after a
+       random start made the bench's SRAM models report the rule about
+       3,800 times.
+     - Degrades margin
+     - None made. The specification states the limit, and a scan test takes
+       the SRAM outputs as unknown. Gating the memory enables and BIST_EN
+       with shift mode and scan_en at the SRAM wrappers would stop the
+       accesses, in a later RTL change.
+     - No test: the bench's shift-mode run keeps scan_en low on the netlist.
+     - Open.

@@ -1508,4 +1508,10 @@ register that drives them clears asynchronously with rst_n. Address and data
 pins may keep other values. An rst_n during a BIST run clears BIST_EN within
 two cycles of the last march access and so breaks the rule. The run is then
 lost and the contents of every SRAM are undefined, so the coefficients must be
-written again, as after a completed run.
+written again, as after a completed run. Nor does the rule hold in shift mode
+with scan_en high: the chains shift through the registers that drive BIST_EN
+and the memory enables, so the SRAMs are accessed during shift, beside
+BIST_EN changes too, and their contents are undefined after a scan test.
+A scan test takes the SRAM outputs as unknown, as it must anyway, since the
+SRAM contents are not scanned (section 11.1). Gating the enables in shift
+mode would stop these accesses; the design does not gate them.
