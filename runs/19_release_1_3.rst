@@ -455,9 +455,10 @@ PDK's extra DRC rules were not run on release 1.3's GDS (section 10).
 -----------------------------
 
 - The PDK's extra DRC rules (about 80 minutes) were not run on release
-  1.3's GDS. They passed on release 1.2's, and the ECO adds cells and
-  wires only in the core, where the main deck and the router's checks
-  pass.
+  1.3's GDS before the release. They passed on release 1.2's, and the ECO
+  adds cells and wires only in the core, where the main deck and the
+  router's checks pass. They were run afterwards and passed (run record 23,
+  section 1).
 - The GDS still holds five no-fill polygons of 5,354 to 7,956 points (Metal3
   to Metal5, datatype 23), over 4,095 but within the GDSII limit of 8,191.
 - Equivalence against the RTL gives no answer, rather than a difference,
@@ -468,3 +469,4 @@ PDK's extra DRC rules were not run on release 1.3's GDS (section 10).
   bits 1 and 0 are checked), or a whole 900-line 6-bit frame.
 - The two mutants of release 1.2 (a class decision register that is never
   reset, a scan tie held at 1) still survive the sign-off command's draw.
+  The bench catches the scan tie from run 24 on (run record 23, section 2).
