@@ -1,15 +1,16 @@
 .. ==========================================================================
-.. 23_after_release_1_3.rst  --  extra DRC rules, shift-mode check, runs 23 and 24
+.. 23_after_release_1_3.rst  --  extra DRC rules, shift-mode check, runs 23 to 25
 .. ==========================================================================
 
-Runs 23 and 24: Extra DRC Rules, the Scan-Tie Mutant and SRAMs in Shift
-=======================================================================
+Runs 23 to 25: Extra DRC Rules, the Scan-Tie Mutant and SRAMs in Shift
+======================================================================
 
 This record follows release 1.3 (commit fc8c475, run record 19). It holds
 the PDK's extra DRC rules on the release GDS (run 23), a bench check in shift
-mode that catches a mutant which had survived since run 06 (run 24), and
-what a netlist simulation with scan_en high showed about the SRAMs in shift
-mode. The layout is release 1.3's throughout: no RTL, constraint or layout
+mode that catches a mutant which had survived since run 06 (run 24), what
+a netlist simulation with scan_en high showed about the SRAMs in shift
+mode, and ``make signoff`` from a clean checkout with that bench (run 25).
+The layout is release 1.3's throughout: no RTL, constraint or layout
 file changed.
 
 1. Run 23: the PDK's extra DRC rules
@@ -17,7 +18,7 @@ file changed.
 
 ``signoff run signoff/admiral_extra.toml -j 3 --only drc``, with a folder of
 its own, on the GDS of run 22 (MD5 866309256f778ff32954361b9e7fe475, the
-same file as run 21's)::
+same file as run 21's and run 25's)::
 
     PASS  drc          3 of 3 items passed, 4876 s
             note: not counted: 1063 markers inside black boxes, where a bond
@@ -128,3 +129,36 @@ bench run can catch the mutant if the reading holds; it stays listed.
 
 ``.ci/run`` on a clean clone of commit 7a3c142 with an empty HOME and an
 empty build folder: ``11 passed, 0 failed`` in 1,721 s.
+
+7. Run 25: make signoff with the new check
+------------------------------------------
+
+Run 25 is ``make signoff SIGNOFF_JOBS=11`` from a clean clone of commit
+799145e, which holds the bench check of section 2, with an empty build
+folder and an empty HOME. It took 1 h 57 min. The rebuild made release 1.2's
+base DEF (MD5 efc5f605bcf67dc1266e9719994cd339) and the same final DEF (MD5
+079fb6487faf8a40eee24128e7f3a81f) and GDS (MD5
+866309256f778ff32954361b9e7fe475) as runs 21 and 22. The sign-off
+command's release run took 3,762 s::
+
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 19 (all): rtl/class_decision.sv:110:
+                  u_core.u_class_decision.region is never reset
+    PASS  lvs          25 of 25 items passed, 2430 s
+    PASS  drc          3 of 3 items passed, 2984 s
+    PASS  faults       10 of 10 items passed, 769 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: synth_cells=34815 cell_area_um2=7.1494e+05
+             wire_length_um=3.3297e+06 power_mw=183.54 setup_slack_ns=0.56817
+             hold_slack_ns=0.086054 timed_endpoints=45289 exceptions=21
+    SIGNOFF PASS admiral: 33 passed; not applicable: levels
+
+Mutants 29 of 30 and 20 of 20; coverage 97.051% of lines and 95.833% of
+branches. The project's own steps passed 14 of 15, the power comparison
+failing as ``signoff/pending`` lists it, with the same figures (busy1440
+219.39 mW against the virus's 183.54 mW). Fill coupling gave the figures of
+run 22 (slow setup 0.568 -> 0.243 ns, fast hold 0.086 -> 0.091 ns), and
+the timing and IR reports equal the committed ones of run 21 apart from the
+line that names the run.
