@@ -138,7 +138,16 @@ Run 25 is ``make signoff SIGNOFF_JOBS=11`` from a clean clone of commit
 folder and an empty HOME. It took 1 h 57 min. The rebuild made release 1.2's
 base DEF (MD5 efc5f605bcf67dc1266e9719994cd339) and the same final DEF (MD5
 079fb6487faf8a40eee24128e7f3a81f) and GDS (MD5
-866309256f778ff32954361b9e7fe475) as runs 21 and 22. The sign-off
+866309256f778ff32954361b9e7fe475) as runs 21 and 22.
+
+.. image:: ../doc/images/admiral_layout.png
+   :width: 320px
+   :alt: routed layout of release 1.3, run 25
+
+The picture above was drawn from run 25's routed DEF (``make
+layout-picture`` in its checkout), so it is the layout of release 1.3, with
+the ECO's cells; the README shows the same file. It shows no fill. The
+sign-off
 command's release run took 3,762 s::
 
     PASS  bench        17 of 17 items passed
