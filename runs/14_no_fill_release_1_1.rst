@@ -10,7 +10,7 @@ scan input wires get no-fill shapes before the metal fill. The routed
 database is the same as in runs 12 and 13. The clk_vin tree budget of the
 specification was restated from the input window of both modes.
 
-.. image:: ../doc/images/admiral_layout.png
+.. image:: ../doc/images/admiral_layout_run13.png
    :width: 320px
    :alt: routed layout of run 14
 

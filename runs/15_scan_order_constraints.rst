@@ -9,7 +9,7 @@ Run 15 is the layout flow of commit ff253c6 from synthesis to GDS
 (``make synth floorplan place cts global-route route eco gds``). It brings a
 new scan chain order and scoped crossing bounds. The RTL is unchanged.
 
-.. image:: ../doc/images/admiral_layout.png
+.. image:: ../doc/images/admiral_layout_run15.png
    :width: 320px
    :alt: routed layout of run 15
 

@@ -19,7 +19,7 @@ is the same command from a clean checkout of the last of them, commit
 e9d6737 (section 6). A first try of run 17, from commit a4ad379, was cut off
 in its sign-off step when its machine was shut down, and left no result.
 
-.. image:: ../doc/images/admiral_layout.png
+.. image:: ../doc/images/admiral_layout_run15.png
    :width: 320px
    :alt: routed layout of runs 15 to 17
 
