@@ -353,10 +353,13 @@ spi_cs_n rises, and spi_miso stays 0. The delay from rst_n to the first frame
 and the time spi_cs_n stays high between frames are given in section 5.2.
 
 In shift mode the SPI logic runs on clk_core, and spi_cs_n clears it only
-while rst_n is low, so that a shifted pattern cannot clear the SPI flops. The
-one frame decoded in shift mode is therefore a frame whose spi_cs_n is low
-when rst_n rises. It takes one bit on each rising clk_core edge from the
-release and does not end until the next reset.
+while rst_n is low, so that a shifted pattern cannot clear the SPI flops. If
+spi_cs_n is low from the last clk_core edge before rst_n rises until the
+release, the logic ignores every edge until the next reset, and spi_miso stays
+0. Otherwise it takes one bit on each rising clk_core edge from the release,
+whatever spi_cs_n does, until the next reset. A frame is therefore decoded in
+shift mode only when spi_cs_n falls after the last clk_core edge before rst_n
+rises and before the first edge after the release.
 
 A write frame that ends before edge 24 writes nothing. A burst that ends
 inside a word writes the complete words before it. A read frame that ends
@@ -586,7 +589,7 @@ and section 5.1 gives which fields a soft reset clears.
      - Output frame start
    * - 0x12
      - OUT_HTOTAL
-     - Blank and free-run line length
+     - Blank and free-run line length, at least 1600 + OUT_HBLANK
      - 11:0
      - 1760
      - RW
@@ -614,7 +617,7 @@ and section 5.1 gives which fields a soft reset clears.
      - Output frame start
    * - 0x16
      - OUT_VTOTAL
-     - Free-run frame lines
+     - Free-run frame lines, at least OUT_VSYNC + OUT_VBP + 900
      - 10:0
      - 926
      - RW
@@ -683,7 +686,7 @@ specification section 2. The shadow copies are cleared by rst_n only, so they
 keep their values through both soft resets. A write that reaches the core in
 the same cycle as a shadow load takes effect at the next frame start. Reads
 return the programmed value of a register, not its shadow copy. A CTRL write
-with BIST_START at 1 also writes bits 5 and 3 to 0.
+with BIST_START at 1 stores bits 5 and 3:0 as written.
 
 CTRL.OUT_6BIT (release 1.3) selects 6-bit output with the ordered dither of
 specification section 9.1. Its copy is taken 12 core cycles after each output
@@ -1147,8 +1150,9 @@ The table gives the outcome of the cases outside normal operation.
    * - Input frame start in free run
      - With SCALER_EN set, the free-run frame ends at once, OUT_VSYNC sync
        lines and blank lines follow, and line 0 of that input frame begins
-       by the line-memory rule (specification section 9). With SCALER_EN
-       clear the frame start is not used.
+       by the line-memory rule, unless line 0 could already begin when the
+       sync lines end. That frame is then not output (specification section
+       9). With SCALER_EN clear the frame start is not used.
    * - SCALER_EN set without input after a reset
      - The generator stays in free run. After a reset no input line has been
        seen, so the 50 ms time-out counts as expired until the first input

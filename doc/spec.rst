@@ -149,6 +149,9 @@ clock is named. PROLOGUE is ceil(H_TAPS / 2), which is 2 at H_TAPS = 3.
    * - CTRL written
      - clk_vin domain enters or leaves SOFT_RST_VIN
      - 2nd or 3rd clk_vin edge
+   * - clk_vin edge that samples a pixel
+     - clk_vin edge that writes its FIFO entry
+     - 2nd clk_vin edge
    * - clk_vin edge that writes a FIFO entry
      - Entry at the FIFO output
      - 3rd or 4th clk_core edge
@@ -929,9 +932,10 @@ input line 1 and starts about 8,300 cycles after the input frame start.
 ----------------
 
 The timings below are supported and pass the rule in the reference model. A,
-P, window and slack are in whole core cycles as the scheduler measures them,
-and slack is the least reuse margin at a line start. The bench cases use the
-timings marked with their names.
+P, window and slack are in whole core cycles, and slack is the least reuse
+margin at a line start. The listed A exceeds the A that the scheduler measures
+(register IN_ACTIVE) by up to one input pixel period, rounded up to whole core
+cycles. The bench cases use the timings marked with their names.
 
 .. list-table::
    :header-rows: 1
@@ -1129,22 +1133,24 @@ FIFO drops the entry and sets STATUS.FIFO_OVF.
 
 Line n counts from 0 at the input frame start, and the pixels of a line are
 numbered x = 0 to W - 1 in arrival order. Pixels beyond W - 1 and lines beyond
-H - 1 are dropped. A pixel is classified once its right neighbor has
-arrived, or at once when it is column W - 1. A line with fewer pixels leaves
-the rest of its slot unchanged, and later lines read those old words as their
-line above. Its last pixel stands in for its own missing right neighbor and is
-classified and written only when the next line starts, so the writer never
-reports such a line as complete. Line n lives in slot pair n mod 4, at base
-address 512 x (floor(n / 4) mod 2) when R = 8 and at base 0 when R = 4. Pixel
-x is in the SRAM of parity x mod 2 (SRAM index 2 x pair + parity) at word
-base + floor(x / 2), as [31:24] tag, [23:16] R, [15:8] G, [7:0] B.
+H - 1 are dropped. A pixel is classified once its right neighbor has arrived,
+or at once when it is column W - 1. A line with fewer pixels leaves the rest of
+its slot unchanged, and later lines read those old words as their line above.
+Its last pixel is classified and written only when the next line starts, so the
+writer never reports such a line as complete. Line n lives in slot pair
+n mod 4, at base address 512 x (floor(n / 4) mod 2) when R = 8 and at base 0
+when R = 4. Pixel x is in the SRAM of parity x mod 2 (SRAM index
+2 x pair + parity) at word base + floor(x / 2), as [31:24] tag, [23:16] R,
+[15:8] G, [7:0] B.
 
 Luma is ``Y = (R + 2G + B + 2) >> 2``.
 
 The window of pixel (n, x) is lines n - 3 to n and columns x - 1 to x + 1.
-Column x - 1 < 0 is replaced by x, and column x + 1 > W - 1 by x. A line
-n - i < 0 (i = 1 to 3) is replaced by line n, at the same column. Primes below
-mark coordinates after these replacements. The features are:
+Column x - 1 < 0 is replaced by x, and column x + 1 > W - 1 by x. At the last
+pixel x of a short line, column x + 1 is replaced by column x in every line,
+as at column W - 1. A line n - i < 0 (i = 1 to 3) is replaced by line n, at
+the same column. Primes below mark coordinates after these replacements. The
+features are:
 
 * eq, the number of the 11 non-center window pixels whose 24-bit RGB equals
   the center pixel's (0 to 11)
@@ -1234,11 +1240,12 @@ cycles, which keeps the blanking before it at OUT_HBLANK or longer.
 The scheduler measures, on the writer's progress and in core cycles, A, P and
 e. A runs from a line start to the writer's last pixel of that line, for the
 last complete line. P runs between the last two line starts, so during line 0
-of a frame it spans the vertical blanking. e counts the cycles since the
-current line start. A line start is the cycle after the line's first pixel is
-written. A and P saturate at 65,535. With n_w the line being written and
-L = clampl(m + 2), output line k may start after its minimum blanking when
-both conditions hold:
+of a frame it spans the vertical blanking. P is taken in the cycle after each
+line start, so the decision taken on the state of the line-start cycle uses the
+previous P. e counts the cycles since the current line start. A line start is
+the cycle after the line's first pixel is written. A and P saturate at 65,535.
+With n_w the line being written and L = clampl(m + 2), output line k may start
+after its minimum blanking when both conditions hold:
 
 * lead: L < n_w, or L = n_w and the line is complete, or L = n_w and
   e >= max(0, A - 1600) + 48
@@ -1253,12 +1260,15 @@ waits in its blanking.
 If the reuse condition fails while the line waits, its window is missed. The
 line is then output black (1600 pixels of 0 with vout_de high) and
 STATUS.MISSED is set. While a line is read the reader also checks each column
-fetch against the writer. The fetch fails when line L has not been reached
-yet, or when L = n_w, the line is not complete and the writer has written
-fewer than the highest column fetched plus 8 pixels. It also fails when the
-writer has passed line clampl(m - 1) + R, or is in that line and has written
-more than the lowest column fetched less 4 pixels. On a failure the rest of
-the line is black and STATUS.MISSED is set.
+fetch against the writer. Before pixel 0 the reader fetches the columns of the
+first window, and then each column once, in the cycle whose window first holds
+it (column c + 1, and column c as well where c advances by two), so nothing
+ahead of the window is fetched and only these fetches are checked. The fetch
+fails when line L has not been reached yet, or when L = n_w, the line is not
+complete and the writer has written fewer than the highest column fetched plus
+8 pixels. It also fails when the writer has passed line clampl(m - 1) + R, or
+is in that line and has written more than the lowest column fetched less 4
+pixels. On a failure the rest of the line is black and STATUS.MISSED is set.
 
 An input frame start while the output is in lines 0 to 899, the blanking
 between them included, ends the output frame and sets STATUS.FRAME_ABORT. A
@@ -1280,18 +1290,22 @@ the BG color. OUT_VFP is not used in free run.
 
 Locked output turns to free run at the end of the active line in progress, or
 at once in blanking, and the new free-run frame starts at its first line with
-an output frame start. FRAME_ABORT is not set. After either reset the
-generator starts in free run with an output frame start: the panel timing
-registers load while the reset is applied. It leaves free run at the first input frame
-start that comes with CTRL.SCALER_EN set, cutting the free-run frame short,
-and outputs OUT_VSYNC sync lines and then blank lines until line 0 of that
-input frame may begin. If line 0 could already begin when the sync lines end,
-every line of that frame would start late, and with four lines in the ring
-some would miss their windows. That input frame is then not output, and line 0
-waits for the next input frame start. An input frame start inside the free-run sync lines
-lets them run on as the locked frame's, so the sync pulse keeps its length. It also leaves free run at the end of a free-run frame
-when neither free-run condition holds any more. STATUS.LOCKED is 1 whenever the
-generator is out of free run, the sync and blank lines before line 0 included.
+an output frame start. FRAME_ABORT is not set. After either reset the generator
+starts in free run with an output frame start: the panel timing registers load
+while the reset is applied. It leaves free run at the first input frame start
+that comes with CTRL.SCALER_EN set, cutting the free-run frame short, and
+outputs OUT_VSYNC sync lines and then blank lines until line 0 of that input
+frame may begin. If line 0 could already begin when the sync lines end, every
+line of that frame would start late, and with four lines in the ring some would
+miss their windows. That input frame is then not output, and line 0 waits for
+the next input frame start. This is judged in the last cycle of the sync lines,
+and line 0 could already begin when the scheduler's decision for it is then
+that it may start or that its window is missed. An input frame start inside the
+free-run sync lines lets them run on as the locked frame's, so the sync pulse
+keeps its length, and that frame is judged by the same rule at their end. It
+also leaves free run at the end of a free-run frame when neither free-run
+condition holds any more. STATUS.LOCKED is 1 whenever the generator is out of
+free run, the sync and blank lines before line 0 included.
 
 Outside the active area the RGB outputs are 0. In locked mode, black lines and
 blanking are 0 as well.
