@@ -190,8 +190,11 @@ if {$mode ne "shift"} {
   set_false_path -hold -from $vin_to_core -to [get_clocks clk_core]
 
   # Read pointer, read-ready flag and the input soft reset bit into the input
-  # domain's synchronizers. The Gray read pointer moves at most once a core
-  # period, and the two flags are levels that hold for many periods.
+  # domain's synchronizers. While read_ready is high the Gray read pointer
+  # moves at most once a core period. While it is low the pointer can step
+  # several codes in a cycle, and the write side does not use it then
+  # (specification section 3.6). The two flags are levels that hold for many
+  # periods.
   set core_to_vin [get_cells [list ${fifo}read_gray\[* ${fifo}read_ready\$* ${registers}ctrl_reg*]]
   set_max_delay 10.0 -ignore_clock_latency -from $core_to_vin -to [get_clocks clk_vin]
   set_false_path -hold -from $core_to_vin -to [get_clocks clk_vin]

@@ -393,8 +393,15 @@ register on clk_core and needs none of them. The exceptions are listed below.
      - read_gray, read_ready and the SOFT_RST_VIN bit of CTRL (clk_core)
      - clk_vin
      - 10 ns
-     - The Gray read pointer moves at most once a core period, and the two
-       flags are levels that hold for many periods.
+     - While read_ready is high the Gray read pointer moves at most one code
+       a core period. While it is low the pointer follows the synchronized
+       write pointer and can step several codes in one cycle. read_ready
+       falls one core period before the pointer first follows and rises only
+       after the pointer has stood still. It reaches the write side through a
+       two-stage synchronizer like the pointer, and the write side compares
+       the pointers only while its copy is high, so a pointer sampled during
+       such a step is never used. The two flags are levels that hold for many
+       periods.
    * - SPI request
      - req_toggle, req_write, req_addr and req_data (clk_spi)
      - clk_core

@@ -90,37 +90,57 @@ reason = "output pads drive the 10 pF board load that the specification gives, i
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core.u_spi_slave.*"]
-modes  = ["func"]
+modes  = ["func", "bist"]
 reason = "the SPI logic takes rst_n unsynchronized, because clk_spi runs only within frames and the first frame starts at least 100 ns after rst_n rises, so no clk_spi edge comes near its release"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core.u_clk_rst.u_core_reset.*", "u_core.u_clk_rst.u_vin_reset.*"]
-modes  = ["func"]
+modes  = ["func", "bist"]
 reason = "rst_n asserts at once and is released through the two-stage reset synchronizers of clk_core and clk_vin"
 
 # The check follows rst_n through the synchronizers' asynchronous clears into
-# every register that they reset.
+# the registers that they reset, which are in every core module but the SPI
+# slave.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["func"]
+to     = [
+  "u_core.u_clk_rst.rst_dp_q",
+  "u_core.u_clk_rst.u_soft_vin_sync.*",
+  "u_core.u_test_ctrl.*",
+  "u_core.u_reg_file.*",
+  "u_core.u_mbist.*",
+  "u_core.u_vin_capture.*",
+  "u_core.u_vin_fifo.*",
+  "u_core.u_line_writer.*",
+  "u_core.u_line_memory.*",
+  "u_core.u_line_scheduler.*",
+  "u_core.u_scale_dda.*",
+  "u_core.u_line_reader.*",
+  "u_core.u_class_decision.*",
+  "u_core.u_coef_memory.*",
+  "u_core.u_vertical_filter.*",
+  "u_core.u_horizontal_filter.*",
+  "u_core.u_timing_gen.*",
+]
+modes  = ["func", "bist"]
 reason = "registers behind the reset synchronizers take rst_n's assertion asynchronously, which needs no clock, and their release from the synchronizers' last stage, which is synchronous to their own clock"
 
-# In shift the reset synchronizers are bypassed, and in bist the test mode
-# gates the SPI and soft-reset clears with rst_n.
+# In shift the reset synchronizers pass rst_n straight through, so it reaches
+# every register directly.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift", "bist"]
-reason = "test modes are entered and left only while rst_n is low, and the tester releases rst_n between patterns with the clocks stopped"
+modes  = ["shift"]
+reason = "in shift every register runs on clk_core at 25 MHz and takes rst_n directly. The tester changes rst_n 1 to 10 ns after a rising clk_core edge and its paths are bounded to 10 ns, so its release reaches every register at least 20 ns before the next edge, and rst_n stays high while a pattern is shifted"
 
 # Pixel FIFO
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_vin_fifo.write_gray*", "u_core.u_vin_fifo.read_gray*", "u_core.u_vin_fifo.write_active*", "u_core.u_vin_fifo.read_ready*", "u_core.u_vin_fifo.overflow_toggle*"]
-reason = "Gray pointers change one bit per write or read, and the reset states and the overflow toggle change at most once per synchronizer delay"
+reason = "each Gray pointer moves one bit per write or read, but while read_ready is low the read pointer follows the synchronized write pointer and can step several codes in one cycle. read_ready falls one core cycle before the pointer first follows and rises only after it has stood still, it reaches the write side through a two-stage synchronizer like the pointer, and the write side compares the pointers only while its copy is high, so a value sampled in such a step is never used. The reset states and the overflow toggle change at most once per synchronizer delay"
 
 [[crossing]]
 scheme = "qualified"
