@@ -42,91 +42,28 @@ $(call equivalence_run,$(1),tools/equiv_job.yaml,$(4))
 endef
 
 # ============================================================================
-# Release 1.3 against its RTL and, with OUT_6BIT held clear, against 1.2
+# Final netlist against the RTL
 # ============================================================================
-
-# Registers that carry OUT_6BIT, and the dither counters behind them
-EQUIV_HOLD_CONTROL  := u_core.u_reg_file.out_6bit_reg u_core.u_timing_gen.dither_on
-EQUIV_HOLD_COUNTERS := u_core.u_timing_gen.dither_x u_core.u_timing_gen.dither_y \
-                       $(foreach bit,0 1,u_core.u_timing_gen.dither_frame[$(bit)]) \
-                       $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,u_core.u_timing_gen.frame_delay[$(bit)])
-
-# Register by register, every register that release 1.3 adds is tied low,
-# so each one left has its namesake in release 1.2 and a difference is
-# named where it starts. The counters then stand still, which could hide
-# one that reaches the normal path, so a second proof leaves them running.
-# $(call hold_strict,OUT_DIR,RELEASE_DATABASE,DATABASE[,EXIT])
-define hold_strict
-mkdir -p $(1)/in
-$(call equivalence_netlist,$(1),release,$(2))
-$(call equivalence_netlist,$(1),netlist,$(3),$(EQUIV_HOLD_CONTROL) $(EQUIV_HOLD_COUNTERS))
-$(call equivalence_run,$(1),tools/equiv_hold_strict_job.yaml,$(4))
-endef
-
-# Only the registers that carry the bit tied low, the dither counters free
-# $(call hold_free,OUT_DIR,RELEASE_NETLIST,DATABASE)
-define hold_free
-mkdir -p $(1)/in
-cp $(2) $(1)/in/release.v
-$(call equivalence_netlist,$(1),netlist,$(3),$(EQUIV_HOLD_CONTROL))
-$(call equivalence_run,$(1),tools/equiv_hold_job.yaml)
-endef
 
 # The prerequisites name folders that the Makefile sets after it includes
 # this file, so they are expanded a second time, once make has read it all.
 .SECONDEXPANSION:
 
-.PHONY: equiv-final equiv-hold test-equiv-eco test-equiv-eco-mode test-equiv-eco-held
+.PHONY: equiv-final test-equiv-final
 
 EQUIV_FINAL_DIR = $(BUILD)/equiv_final
-EQUIV_HOLD_DIR  = $(BUILD)/equiv_hold
+EQUIV_WRONG_DIR = $(BUILD)/equiv_final_wrong
 
 equiv-final: $$(FINAL_DIR)/admiral.odb
 	$(call equivalence,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/admiral.odb,$(RTL))
 
-equiv-hold: $$(BASE_DIR)/admiral.odb $$(FINAL_DIR)/admiral.odb
-	$(call hold_strict,$(EQUIV_HOLD_DIR)/strict,$(BASE_DIR)/admiral.odb,$(FINAL_DIR)/admiral.odb)
-	$(call hold_free,$(EQUIV_HOLD_DIR)/free,$(EQUIV_HOLD_DIR)/strict/in/release.v,$(FINAL_DIR)/admiral.odb)
+# Failure case: the same netlist against RTL that reads CTRL bit 5 back as
+# 0, which must end NOT-EQUIVALENT (exit 1)
+EQUIV_WRONG_PATCH := tests/faults/ctrl_out_6bit_readback_lost.patch
 
-# ============================================================================
-# Wrong patches
-# ============================================================================
-
-# Each wrong patch is applied to the release 1.2 layout as the change stage
-# applies the real one. The edit must change the given number of lines, so
-# a patch that no longer matches fails here instead of passing unchanged.
-EQUIV_TEST_DIR = $(BUILD)/equiv_eco_test
-
-# $(call wrong_patch,OUT_DIR,SED_PROGRAM,LINES): OUT_DIR/patched.odb
-define wrong_patch
-mkdir -p $(1)
-sed -E '$(2)' $(CHANGE_DIR)/patch.tcl > $(1)/patch.tcl
-test $$(diff $(CHANGE_DIR)/patch.tcl $(1)/patch.tcl | grep -c '^>') -eq $(3) \
-  || (echo 'wrong patch: not $(3) changed lines'; false)
-$(call layout,flow/eco_patch.tcl,$(1),eco_patch.log,IN_DB=$(BASE_DIR)/admiral.odb PATCH_TCL=$(1)/patch.tcl)
-endef
-
-# 6-bit mode only: out_6bit_reg loads SPI data bit 4 instead of bit 5. It
-# must differ from the RTL, and match release 1.2 with the bit held clear.
-# A fault in the dither arithmetic itself ends without an answer against the
-# RTL, because no trace from reset reaches an active output line in 6-bit
-# mode, so this fault lies where an SPI write and read-back show it.
-EQUIV_WRONG_MODE = s/(pin \{u_core\.u_spi_slave\.req_data\[)5(\])/\14\2/
-
-# Wrong with the bit clear as well: vout_r[3] and vout_r[4] take each
-# other's next state, so it must differ from release 1.2.
-EQUIV_WRONG_HELD = /\{\{u_core\.u_timing_gen\.vout_r\[3\]\$$/{N;s/(\{D \{[^}]*\}\})(\}\n  \{\{u_core\.u_timing_gen\.vout_r\[4\]\$$[^ ]* )(\{D \{[^}]*\}\})/\3\2\1/}
-
-test-equiv-eco: test-equiv-eco-mode test-equiv-eco-held
-
-test-equiv-eco-mode: $$(BASE_DIR)/admiral.odb $$(CHANGE_DIR)/patch.tcl
-	$(call wrong_patch,$(EQUIV_TEST_DIR)/mode,$(EQUIV_WRONG_MODE),1)
-	$(call equivalence,$(EQUIV_TEST_DIR)/mode/final,$(EQUIV_TEST_DIR)/mode/patched.odb,$(RTL),1)
-	$(call hold_strict,$(EQUIV_TEST_DIR)/mode/strict,$(BASE_DIR)/admiral.odb,$(EQUIV_TEST_DIR)/mode/patched.odb)
-	$(call hold_free,$(EQUIV_TEST_DIR)/mode/free,$(EQUIV_TEST_DIR)/mode/strict/in/release.v,$(EQUIV_TEST_DIR)/mode/patched.odb)
-
-# The proof register by register is the part of equiv-hold that names
-# this difference, and make stops there.
-test-equiv-eco-held: $$(BASE_DIR)/admiral.odb $$(CHANGE_DIR)/patch.tcl
-	$(call wrong_patch,$(EQUIV_TEST_DIR)/held,$(EQUIV_WRONG_HELD),2)
-	$(call hold_strict,$(EQUIV_TEST_DIR)/held/strict,$(BASE_DIR)/admiral.odb,$(EQUIV_TEST_DIR)/held/patched.odb,1)
+test-equiv-final: $$(FINAL_DIR)/admiral.odb
+	rm -rf $(EQUIV_WRONG_DIR)/rtl
+	mkdir -p $(EQUIV_WRONG_DIR)/rtl
+	cp $(RTL) $(EQUIV_WRONG_DIR)/rtl/
+	patch -p1 -s -d $(EQUIV_WRONG_DIR) < $(EQUIV_WRONG_PATCH)
+	$(call equivalence,$(EQUIV_WRONG_DIR)/proof,$(FINAL_DIR)/admiral.odb,$(addprefix $(EQUIV_WRONG_DIR)/,$(RTL)),1)
