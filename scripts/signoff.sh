@@ -18,7 +18,7 @@ fi
 # ============================================================================
 
 # A stage reruns where its inputs changed, so a clean checkout builds all
-if ! make BUILD="$BUILD" synth floorplan place cts global-route route base change eco gds handoff; then
+if ! make BUILD="$BUILD" synth floorplan place cts global-route route repair gds handoff; then
   echo "FAIL  rebuild"
   exit 1
 fi
@@ -65,10 +65,7 @@ SIMULATION="NETLIST_DB=$BUILD/final/admiral.odb SIM_DIR=$BUILD/sim_final"
 # instead, since a release compares its figures with that record
 step signoff          signoff run signoff/admiral.toml -j ${SIGNOFF_JOBS:-4} ${SIGNOFF_ARGS:---release}
 grep -h '^SIGNOFF ' "$LOGS/signoff.log" | tail -1
-step check-base       make BUILD="$BUILD" check-base
-step equiv-final      make BUILD="$BUILD" equiv-final
-step equiv-hold       make BUILD="$BUILD" equiv-hold
-step test-equiv-eco   make BUILD="$BUILD" test-equiv-eco
+step equiv-final      make BUILD="$BUILD" equiv-final test-equiv-final
 step check-floorplan  make BUILD="$BUILD" check-floorplan-final
 step scan-sim         make BUILD="$BUILD" $SIMULATION scan-sim
 step reset-sim        make BUILD="$BUILD" $SIMULATION reset-sim

@@ -200,16 +200,10 @@ from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 
 # ============================================================================
-# Release 1.3
+# 6-bit output
 # ============================================================================
 
-# The frozen table of the ECO lists its own cells, so make writes it with
-# the layout, and the committed copy must equal the one of each build.
-[[rebuilt]]
-committed = "signoff/admiral_eco.toml"
-built     = "build/change/admiral_eco.toml"
-
-# Deliberate faults in the release 1.3 logic: each must fail the 6-bit run
+# Deliberate faults in the dither logic: each must fail the 6-bit run
 [[fault]]
 patch = "tests/faults/ctrl_out_6bit_readback_lost.patch"
 fails = "bench:run/test=dither"
