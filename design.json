@@ -80,7 +80,9 @@
       "+test=dr08",
       "+test=coef",
       "+test=frames",
-      "+test=dither"
+      "+test=dither",
+      "+test=out_frame_start",
+      "+test=in_frame_start"
     ]
   },
   "spec": "doc/spec.rst",

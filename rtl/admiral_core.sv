@@ -110,6 +110,7 @@ module admiral_core
   );
 
   logic        in_frame_start;
+  logic        wr_frame_start;
   logic        out_frame_start;
   logic        scaler_en;
   logic        stress;
@@ -117,6 +118,8 @@ module admiral_core
   logic        bist_start;
   logic [11:0] in_width;
   logic [11:0] in_height;
+  logic [11:0] out_in_width;
+  logic [11:0] out_in_height;
   logic [15:0] h_step;
   logic [15:0] h_init;
   logic [15:0] v_step;
@@ -165,6 +168,7 @@ module admiral_core
     .rsp_toggle        (rsp_toggle),
     .rsp_data          (rsp_data),
     .in_frame_start    (in_frame_start),
+    .wr_frame_start    (wr_frame_start),
     .out_frame_start   (out_frame_start),
     .scaler_en         (scaler_en),
     .stress            (stress),
@@ -174,6 +178,8 @@ module admiral_core
     .bist_start        (bist_start),
     .in_width          (in_width),
     .in_height         (in_height),
+    .out_in_width      (out_in_width),
+    .out_in_height     (out_in_height),
     .h_step            (h_step),
     .h_init            (h_init),
     .v_step            (v_step),
@@ -312,7 +318,6 @@ module admiral_core
   logic [7:0]       pa_wen;
   logic [7:0][9:0]  pa_addr;
   logic [7:0][31:0] pa_wdata;
-  logic             wr_frame_start;
   logic             wr_line_start;
   logic [10:0]      wr_line;
   logic [11:0]      wr_col;
@@ -396,7 +401,7 @@ module admiral_core
   line_scheduler u_line_scheduler (
     .clk            (clk_core),
     .rst_n          (rst_dp_n),
-    .in_width       (in_width),
+    .in_width       (out_in_width),
     .wr_frame_start (wr_frame_start),
     .wr_line_start  (wr_line_start),
     .wr_line        (wr_line),
@@ -418,7 +423,7 @@ module admiral_core
     .h_init     (h_init),
     .v_step     (v_step),
     .v_init     (v_init),
-    .in_height  (in_height),
+    .in_height  (out_in_height),
     .v_restart  (v_restart),
     .line_begin (line_begin),
     .step_pixel (step_pixel),
@@ -486,7 +491,7 @@ module admiral_core
     .clk            (clk_core),
     .rst_n          (rst_dp_n),
     .scan_en        (scan_en),
-    .in_width       (in_width),
+    .in_width       (out_in_width),
     .wr_frame_start (wr_frame_start),
     .wr_line        (wr_line),
     .wr_col         (wr_col),

@@ -20,6 +20,7 @@ module reg_file
 
   // Shadow load events
   input  logic        in_frame_start,
+  input  logic        wr_frame_start,
   input  logic        out_frame_start,
 
   // Control
@@ -30,9 +31,12 @@ module reg_file
   output logic        bist_start,
   output logic        out_6bit,
 
-  // Scale and classifier, loaded at the input frame start
+  // Scale and classifier, loaded at the input frame start; the output side
+  // takes its copies when the writer ends the old output frame
   output logic [11:0] in_width,
   output logic [11:0] in_height,
+  output logic [11:0] out_in_width,
+  output logic [11:0] out_in_height,
   output logic [15:0] h_step,
   output logic [15:0] h_init,
   output logic [15:0] v_step,
@@ -299,6 +303,14 @@ module reg_file
   // Input frame shadow
   // ==========================================================================
 
+  logic [15:0] h_step_copy;
+  logic [15:0] h_init_copy;
+  logic [15:0] v_step_copy;
+  logic [15:0] v_init_copy;
+  logic [2:0]  cls_sharp_copy;
+  logic [4:0]  reg_hi_copy;
+  logic [4:0]  reg_lo_copy;
+
   logic input_shadow_clk;
 
   clock_gate u_input_shadow_gate (
@@ -310,37 +322,86 @@ module reg_file
 
   always_ff @(posedge input_shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_width  <= IN_WIDTH_RESET;
-      in_height <= IN_HEIGHT_RESET;
-      h_step    <= STEP_RESET;
-      h_init    <= '0;
-      v_step    <= STEP_RESET;
-      v_init    <= '0;
-      cls_eq    <= CLS_THRESH_RESET[3:0];
-      cls_run   <= CLS_THRESH_RESET[7:4];
-      cls_grad  <= CLS_THRESH_RESET[15:8];
-      cls_sharp <= CLS_REGION_RESET[2:0];
-      reg_hi    <= CLS_REGION_RESET[7:3];
-      reg_lo    <= CLS_REGION_RESET[12:8];
+      in_width       <= IN_WIDTH_RESET;
+      in_height      <= IN_HEIGHT_RESET;
+      h_step_copy    <= STEP_RESET;
+      h_init_copy    <= '0;
+      v_step_copy    <= STEP_RESET;
+      v_init_copy    <= '0;
+      cls_eq         <= CLS_THRESH_RESET[3:0];
+      cls_run        <= CLS_THRESH_RESET[7:4];
+      cls_grad       <= CLS_THRESH_RESET[15:8];
+      cls_sharp_copy <= CLS_REGION_RESET[2:0];
+      reg_hi_copy    <= CLS_REGION_RESET[7:3];
+      reg_lo_copy    <= CLS_REGION_RESET[12:8];
     end else if (in_frame_start) begin
-      in_width  <= in_width_reg;
-      in_height <= in_height_reg;
-      h_step    <= h_step_reg;
-      h_init    <= h_init_reg;
-      v_step    <= v_step_reg;
-      v_init    <= v_init_reg;
-      cls_eq    <= cls_thresh_reg[3:0];
-      cls_run   <= cls_thresh_reg[7:4];
-      cls_grad  <= cls_thresh_reg[15:8];
-      cls_sharp <= cls_region_reg[2:0];
-      reg_hi    <= cls_region_reg[7:3];
-      reg_lo    <= cls_region_reg[12:8];
+      in_width       <= in_width_reg;
+      in_height      <= in_height_reg;
+      h_step_copy    <= h_step_reg;
+      h_init_copy    <= h_init_reg;
+      v_step_copy    <= v_step_reg;
+      v_init_copy    <= v_init_reg;
+      cls_eq         <= cls_thresh_reg[3:0];
+      cls_run        <= cls_thresh_reg[7:4];
+      cls_grad       <= cls_thresh_reg[15:8];
+      cls_sharp_copy <= cls_region_reg[2:0];
+      reg_hi_copy    <= cls_region_reg[7:3];
+      reg_lo_copy    <= cls_region_reg[12:8];
+    end
+  end
+
+  // ==========================================================================
+  // Input frame shadow of the output side
+  // ==========================================================================
+
+  // The writer's frame start comes about ten cycles after the input frame
+  // start and ends the old output frame. The scheduler, reader, scale_dda
+  // and class_decision take the copies only then, so that a line of the old
+  // frame still waiting in its blanking is judged with the old frame's values.
+  logic output_side_clk;
+
+  clock_gate u_output_side_gate (
+    .clk     (clk),
+    .enable  (wr_frame_start),
+    .test_en (scan_en),
+    .gclk    (output_side_clk)
+  );
+
+  always_ff @(posedge output_side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_in_width  <= IN_WIDTH_RESET;
+      out_in_height <= IN_HEIGHT_RESET;
+      h_step        <= STEP_RESET;
+      h_init        <= '0;
+      v_step        <= STEP_RESET;
+      v_init        <= '0;
+      cls_sharp     <= CLS_REGION_RESET[2:0];
+      reg_hi        <= CLS_REGION_RESET[7:3];
+      reg_lo        <= CLS_REGION_RESET[12:8];
+    end else if (wr_frame_start) begin
+      out_in_width  <= in_width;
+      out_in_height <= in_height;
+      h_step        <= h_step_copy;
+      h_init        <= h_init_copy;
+      v_step        <= v_step_copy;
+      v_init        <= v_init_copy;
+      cls_sharp     <= cls_sharp_copy;
+      reg_hi        <= reg_hi_copy;
+      reg_lo        <= reg_lo_copy;
     end
   end
 
   // ==========================================================================
   // Output frame shadow
   // ==========================================================================
+
+  logic [7:0]  out_hsync_copy;
+  logic [9:0]  out_hblank_copy;
+  logic [11:0] out_htotal_copy;
+  logic [3:0]  out_vsync_copy;
+  logic [5:0]  out_vbp_copy;
+  logic [5:0]  out_vfp_copy;
+  logic [10:0] out_vtotal_copy;
 
   logic output_shadow_clk;
 
@@ -353,23 +414,33 @@ module reg_file
 
   always_ff @(posedge output_shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_hsync  <= HSYNC_RESET;
-      out_hblank <= HBLANK_RESET;
-      out_htotal <= HTOTAL_RESET;
-      out_vsync  <= VSYNC_RESET;
-      out_vbp    <= VBP_RESET;
-      out_vfp    <= VFP_RESET;
-      out_vtotal <= VTOTAL_RESET;
+      out_hsync_copy  <= HSYNC_RESET;
+      out_hblank_copy <= HBLANK_RESET;
+      out_htotal_copy <= HTOTAL_RESET;
+      out_vsync_copy  <= VSYNC_RESET;
+      out_vbp_copy    <= VBP_RESET;
+      out_vfp_copy    <= VFP_RESET;
+      out_vtotal_copy <= VTOTAL_RESET;
     end else if (out_frame_start) begin
-      out_hsync  <= out_hsync_reg;
-      out_hblank <= out_hblank_reg;
-      out_htotal <= out_htotal_reg;
-      out_vsync  <= out_vsync_reg;
-      out_vbp    <= out_vbp_reg;
-      out_vfp    <= out_vfp_reg;
-      out_vtotal <= out_vtotal_reg;
+      out_hsync_copy  <= out_hsync_reg;
+      out_hblank_copy <= out_hblank_reg;
+      out_htotal_copy <= out_htotal_reg;
+      out_vsync_copy  <= out_vsync_reg;
+      out_vbp_copy    <= out_vbp_reg;
+      out_vfp_copy    <= out_vfp_reg;
+      out_vtotal_copy <= out_vtotal_reg;
     end
   end
+
+  // out_frame_start is high in the first cycle of the frame, whose end loads
+  // the copy, so that cycle takes the registers themselves
+  assign out_hsync  = out_frame_start ? out_hsync_reg  : out_hsync_copy;
+  assign out_hblank = out_frame_start ? out_hblank_reg : out_hblank_copy;
+  assign out_htotal = out_frame_start ? out_htotal_reg : out_htotal_copy;
+  assign out_vsync  = out_frame_start ? out_vsync_reg  : out_vsync_copy;
+  assign out_vbp    = out_frame_start ? out_vbp_reg    : out_vbp_copy;
+  assign out_vfp    = out_frame_start ? out_vfp_reg    : out_vfp_copy;
+  assign out_vtotal = out_frame_start ? out_vtotal_reg : out_vtotal_copy;
 
   // ==========================================================================
   // Read response

@@ -202,6 +202,7 @@ module admiral_tb;
   `include "tb/admiral_tb_tests.svh"
   `include "tb/admiral_tb_resets.svh"
   `include "tb/admiral_tb_dither.svh"
+  `include "tb/admiral_tb_frame_edges.svh"
 
   // ==========================================================================
   // SRAM access checks
@@ -260,6 +261,8 @@ module admiral_tb;
       "coef":   test_coef();
       "frames": test_frames();
       "dither": test_dither();
+      "out_frame_start": test_out_frame_start();
+      "in_frame_start":  test_in_frame_start();
       default:  report_error({"unknown test ", test_name});
     endcase
 
