@@ -82,7 +82,8 @@
       "+test=frames",
       "+test=dither",
       "+test=out_frame_start",
-      "+test=in_frame_start"
+      "+test=in_frame_start",
+      "+test=short_line"
     ]
   },
   "spec": "doc/spec.rst",

@@ -32,6 +32,7 @@ module line_writer (
   typedef struct packed {
     logic        first;
     logic        last;
+    logic        forward;
     logic        frame_start;
     logic [3:1]  above;
     logic [1:0]  pair;
@@ -133,8 +134,35 @@ module line_writer (
     end
   end
 
+  // Short line ends
+  // A line that ends before column W - 1 has its last pixel scored and
+  // written only when the next line starts, which can be after the next
+  // line has read that column. That read is marked, and the classifier
+  // replaces its data with the pending pixel and tag.
+  logic        previous_last;
+  logic [11:0] previous_column;
+  logic        pending_valid;
+  logic [11:0] pending_column;
+  logic        line_pending;
+  logic [11:0] line_pending_column;
+
+  always_ff @(posedge clk) begin
+    if (decode_accept) begin
+      previous_last   <= decode_info.last;
+      previous_column <= decode_column;
+      if (decode_info.first) begin
+        pending_valid  <= ~previous_last;
+        pending_column <= previous_column;
+      end
+    end
+  end
+
+  assign line_pending        = decode_info.first ? ~previous_last : pending_valid;
+  assign line_pending_column = decode_info.first ? previous_column : pending_column;
+
   assign decode_info.first       = decode_column == 12'd0;
   assign decode_info.last        = decode_column == in_width - 12'd1;
+  assign decode_info.forward     = read_request[1] & line_pending & (decode_column == line_pending_column);
   assign decode_info.frame_start = decode_frame_start;
   assign decode_info.above       = decode_above;
   assign decode_info.pair        = decode_line[1:0];
@@ -236,6 +264,7 @@ module line_writer (
     .column_valid       (carry_valid[CARRY_STAGES - 1]),
     .column_first       (column_info.first),
     .column_last        (column_info.last),
+    .column_forward     (column_info.forward),
     .column_frame_start (column_info.frame_start),
     .column_pixel       (column_pixel),
     .column_tag         (column_tag),

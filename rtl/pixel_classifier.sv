@@ -11,6 +11,7 @@ module pixel_classifier #(
   input  logic                  column_valid,
   input  logic                  column_first,
   input  logic                  column_last,
+  input  logic                  column_forward,
   input  logic                  column_frame_start,
   input  logic [3:0][23:0]      column_pixel,
   input  logic [3:0]            column_tag,
@@ -29,6 +30,7 @@ module pixel_classifier #(
   typedef struct packed {
     logic                  first;
     logic                  last;
+    logic                  forward;
     logic                  frame_start;
     logic [3:0]            tag;
     logic [SIDE_WIDTH-1:0] side;
@@ -90,15 +92,37 @@ module pixel_classifier #(
     end
   end
 
+  // Pending last pixel of a short line
+  // A short line's last pixel is written only after the next line starts,
+  // so the next line's read of that column can return an older line's word.
+  // At the column that the writer marks, the pixel above is taken from the
+  // window here, and the tag above from the break result in stage 2.
+  logic [23:0]      break_pixel;
+  logic [3:0][23:0] arrival_pixel;
+
+  always_ff @(posedge column_clock) begin
+    if (column_first) begin
+      break_pixel <= newest.pixel[0];
+    end
+  end
+
+  always_comb begin
+    arrival_pixel = column_pixel;
+    if (column_forward) begin
+      arrival_pixel[1] = column_first ? newest.pixel[0] : break_pixel;
+    end
+  end
+
   assign newest_luma = luma(newest.pixel[0]);
 
   always_ff @(posedge column_clock) begin
     newest.first       <= column_first;
     newest.last        <= column_last;
+    newest.forward     <= column_forward;
     newest.frame_start <= column_frame_start;
     newest.tag         <= column_tag;
     newest.side        <= column_side;
-    newest.pixel       <= column_pixel;
+    newest.pixel       <= arrival_pixel;
     newest.left_match  <= arrival_match;
     newest.left_luma   <= newest_luma;
     middle             <= newest;
@@ -160,6 +184,8 @@ module pixel_classifier #(
   logic                  stage1_valid;
   logic                  stage1_first;
   logic                  stage1_last;
+  logic                  stage1_forward;
+  logic                  stage1_break;
   logic                  stage1_frame_start;
   logic [10:0]           stage1_match;
   logic [7:0]            stage1_luma_left;
@@ -210,6 +236,8 @@ module pixel_classifier #(
   always_ff @(posedge stage1_clock) begin
     stage1_first       <= centre.first;
     stage1_last        <= centre.last;
+    stage1_forward     <= centre.forward;
+    stage1_break       <= event_break;
     stage1_frame_start <= centre.frame_start;
     stage1_match       <= match;
     stage1_luma_left   <= left_luma;
@@ -228,6 +256,8 @@ module pixel_classifier #(
   logic                  stage2_valid;
   logic                  stage2_first;
   logic                  stage2_last;
+  logic                  stage2_forward;
+  logic                  stage2_break;
   logic                  stage2_frame_start;
   logic [3:0]            stage2_count;
   logic [7:0]            stage2_gradient;
@@ -263,6 +293,8 @@ module pixel_classifier #(
   always_ff @(posedge stage2_clock) begin
     stage2_first       <= stage1_first;
     stage2_last        <= stage1_last;
+    stage2_forward     <= stage1_forward;
+    stage2_break       <= stage1_break;
     stage2_frame_start <= stage1_frame_start;
     stage2_count       <= count;
     stage2_gradient    <= (horizontal_difference > vertical_difference) ? horizontal_difference : vertical_difference;
@@ -295,12 +327,23 @@ module pixel_classifier #(
   // SRAM request in the next step.
 
   logic       evidence;
+  logic [3:0] break_tag;
+  logic [3:0] tag_above;
   logic [2:0] confidence_above;
   logic [2:0] confidence;
   logic       text;
 
+  // Tag of the last pixel scored at a line break, for the marked column
+  // of the next line
+  always_ff @(posedge clk) begin
+    if (stage2_valid & stage2_break) begin
+      break_tag <= {text, confidence};
+    end
+  end
+
+  assign tag_above        = stage2_forward ? break_tag : stage2_tag_above;
   assign evidence         = (stage2_gradient >= threshold_gradient) & ((stage2_count >= threshold_eq) | (stage2_run >= threshold_run));
-  assign confidence_above = stage2_tag_above[2:0];
+  assign confidence_above = tag_above[2:0];
 
   always_comb begin
     if (evidence) begin
@@ -310,7 +353,7 @@ module pixel_classifier #(
     end
   end
 
-  assign text = stage2_tag_above[3] ? (confidence >= 3'd3) : (confidence >= 3'd5);
+  assign text = tag_above[3] ? (confidence >= 3'd3) : (confidence >= 3'd5);
 
   assign tag_valid       = stage2_valid;
   assign tag_first       = stage2_first;

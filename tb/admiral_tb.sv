@@ -203,6 +203,7 @@ module admiral_tb;
   `include "tb/admiral_tb_resets.svh"
   `include "tb/admiral_tb_dither.svh"
   `include "tb/admiral_tb_frame_edges.svh"
+  `include "tb/admiral_tb_short_line.svh"
 
   // ==========================================================================
   // SRAM access checks
@@ -263,6 +264,7 @@ module admiral_tb;
       "dither": test_dither();
       "out_frame_start": test_out_frame_start();
       "in_frame_start":  test_in_frame_start();
+      "short_line":      test_short_line();
       default:  report_error({"unknown test ", test_name});
     endcase
 
