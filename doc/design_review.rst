@@ -14,7 +14,8 @@ was then fixed. Findings DR-01 to DR-13 come from the review of the architecture
 DR-14 to DR-18 from the same review of later changes to it, DR-19 from a
 failing bench run, DR-20 to DR-26 from a read of release 1.1 and a
 rebuild of it from a clean checkout, DR-27 from the change request of
-release 1.3, and DR-28 from a netlist simulation of release 1.3 in shift mode.
+release 1.3, DR-28 from a netlist simulation of release 1.3 in shift mode,
+and DR-29 to DR-32 from simulations of release 1.3's RTL at the ports.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -364,4 +365,56 @@ The findings are listed below.
        with shift mode and scan_en at the SRAM wrappers would stop the
        accesses, in a later RTL change.
      - No test: the bench's shift-mode run keeps scan_en low on the netlist.
+     - Open.
+   * - DR-29
+     - The first core cycle of an output frame took the previous frame's
+       OUT_HSYNC and OUT_VSYNC, because the panel timing copies load at the
+       end of that cycle (Interface Specification, section 3.2). OUT_HSYNC
+       written from 41 to 0 gave a one-cycle vout_hs pulse at the frame
+       start, OUT_VSYNC from 1 to 0 a one-cycle vout_vs in free run, and
+       OUT_HSYNC from 0 to 41 a first pulse of 40 cycles.
+     - Fails on the tester
+     - In the frame's first cycle the timing generator takes the registers
+       themselves, whose values the copies load at its end.
+     - Bench run test=out_frame_start (locking, a locked frame ended by an
+       input frame, free run entered), and the sign-off run.
+     - Closed.
+   * - DR-30
+     - The scheduler, reader, scale_dda and class_decision took the input
+       frame copies when the new frame's first pixel left the FIFO, about
+       ten cycles before the writer's frame start ends the old output frame.
+       A line of the old frame waiting in its blanking was judged with the
+       new frame's ring size and height: a 1024-wide frame followed by a
+       1920-wide one gave a black missed line and MISSED, and a following
+       frame of 8 lines let the waiting line be output (section 9).
+     - Fails on the tester
+     - The output side takes its own copies at the writer's frame start,
+       from the copies taken at the input frame start.
+     - Bench run test=in_frame_start (same width, 1920 wide next, 8 lines
+       next), and the sign-off run.
+     - Closed.
+   * - DR-31
+     - After an input line of 1 to 7 pixels, the next line read the slot's
+       older word at that line's last column, whose pixel and tag are
+       written only when the next line starts (section 8.2). Wrong classes
+       followed at 100 MHz for lengths 1 to 7 and at 40 MHz for 1 to 3.
+     - Fails on the tester
+     - The writer marks the next line's read of that column, and the
+       classifier takes the pixel and the tag from the pending write.
+     - Bench run test=short_line (lengths 1 to 8 at 100 MHz and 40 MHz,
+       and a luma-step frame), and the sign-off run.
+     - Closed.
+   * - DR-32
+     - A line of a few pixels followed by a gap of under 8 core cycles can
+       have earlier pixels read by the next line before they are written,
+       since a pixel is written up to 8 cycles after its right neighbor
+       arrives: at 50 MHz a 3-pixel line and a 1-pixel gap, which met the
+       8-cycle rule of section 7.1, left output lines 5 to 8 wrong at
+       columns 0 to 3 (a bench probe, not committed).
+     - Degrades margin
+     - None in the RTL. Section 7.1 asks for a gap of at least 8 core cycles
+       after each line, which every supported timing's blanking meets.
+       Forwarding the last eight pixels of the line above would remove the
+       limit, in a later RTL change.
+     - No test: the bench sends no gap under 8 core cycles.
      - Open.
