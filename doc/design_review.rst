@@ -15,7 +15,8 @@ DR-14 to DR-18 from the same review of later changes to it, DR-19 from a
 failing bench run, DR-20 to DR-26 from a read of release 1.1 and a
 rebuild of it from a clean checkout, DR-27 from the change request of
 release 1.3, DR-28 from a netlist simulation of release 1.3 in shift mode,
-and DR-29 to DR-32 from simulations of release 1.3's RTL at the ports.
+and DR-29 to DR-32 from simulations of release 1.3's RTL at the ports
+and of its first mend.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -399,22 +400,24 @@ The findings are listed below.
        written only when the next line starts (section 8.2). Wrong classes
        followed at 100 MHz for lengths 1 to 7 and at 40 MHz for 1 to 3.
      - Fails on the tester
-     - The writer marks the next line's read of that column, and the
-       classifier takes the pixel and the tag from the pending write.
+     - Such a read can come early only at columns 0 to 7. The writer marks
+       the next line's reads of those columns, and the classifier takes the
+       pixel and the tag from its copy of the line's first 8 columns
+       (DR-32).
      - Bench run test=short_line (lengths 1 to 8 at 100 MHz and 40 MHz,
        and a luma-step frame), and the sign-off run.
      - Closed.
    * - DR-32
-     - A line of a few pixels followed by a gap of under 8 core cycles can
-       have earlier pixels read by the next line before they are written,
-       since a pixel is written up to 8 cycles after its right neighbor
-       arrives: at 50 MHz a 3-pixel line and a 1-pixel gap, which met the
-       8-cycle rule of section 7.1, left output lines 5 to 8 wrong at
-       columns 0 to 3 (a bench probe, not committed).
-     - Degrades margin
-     - None in the RTL. Section 7.1 asks for a gap of at least 8 core cycles
-       after each line, which every supported timing's blanking meets.
-       Forwarding the last eight pixels of the line above would remove the
-       limit, in a later RTL change.
-     - No test: the bench sends no gap under 8 core cycles.
-     - Open.
+     - Forwarding only a short line's last pixel left its earlier pixels
+       exposed: a pixel is written up to 8 cycles after its right neighbor
+       arrives, so after a line of a few pixels and a gap of a few cycles
+       the next line read them before they were written. At 50 MHz a 3-pixel
+       line and a 1-pixel gap, which meet the 8-cycle rule of section 7.1,
+       left output lines 5 to 8 wrong at columns 0 to 3.
+     - Fails on the tester
+     - The classifier keeps each line's first 8 pixels and tags, and the
+       next line's reads of those columns take them from that copy; it also
+       covers a short line's last pixel (section 8.2). No stall.
+     - Bench run test=short_line, tight gaps at 50 MHz (evidence everywhere
+       and a luma step), and the sign-off run.
+     - Closed.

@@ -881,12 +881,6 @@ check:
   bits.
 * Each input line, together with the gap before the next line, must take at
   least 8 core cycles at the FIFO output.
-* The first pixel of a line must leave the FIFO at least 8 core cycles after
-  the last pixel of the line before. A pixel is written up to 8 cycles after
-  its right neighbor arrives, and the next line reads the line above at the
-  same column from its own first pixel on, so with a shorter gap a line of
-  a few pixels can be read before it is written. Only the last pixel of a
-  short line is forwarded to the next line's read (section 8.2).
 * H_STEP must stay below 2.0 (0x8000), because the reader's window advances
   by at most two columns for each output pixel.
 
@@ -1150,9 +1144,11 @@ H - 1 are dropped. A pixel is classified once its right neighbor has arrived,
 or at once when it is column W - 1. A line with fewer pixels leaves the rest of
 its slot unchanged, and later lines read those old words as their line above.
 Its last pixel is classified and written only when the next line starts, so the
-writer never reports such a line as complete. The next line still reads that
-pixel and its tag as its line above, because the writer forwards them to its
-read of that column, which can come before the write. Line n lives in slot pair
+writer never reports such a line as complete. A pixel is written up to 8
+core cycles after its right neighbor arrives, so the next line can read a
+line's first 8 pixels before they are written. The classifier keeps a copy
+of each line's first 8 pixels and their tags, and the next line's reads of
+those columns that the line above reached take their pixel and tag from it. Line n lives in slot pair
 n mod 4, at base address 512 x (floor(n / 4) mod 2) when R = 8 and at base 0
 when R = 4. Pixel x is in the SRAM of parity x mod 2 (SRAM index
 2 x pair + parity) at word base + floor(x / 2), as [31:24] tag, [23:16] R,

@@ -134,35 +134,34 @@ module line_writer (
     end
   end
 
-  // Short line ends
-  // A line that ends before column W - 1 has its last pixel scored and
-  // written only when the next line starts, which can be after the next
-  // line has read that column. That read is marked, and the classifier
-  // replaces its data with the pending pixel and tag.
-  logic        previous_last;
-  logic [11:0] previous_column;
-  logic        pending_valid;
-  logic [11:0] pending_column;
-  logic        line_pending;
-  logic [11:0] line_pending_column;
+  // Reads of a line's first columns
+  // A pixel is written up to 8 cycles after its right neighbour's decode, or
+  // after the next line's first decode for a short line's last pixel, and the
+  // next line decodes column x at least x + 1 or x cycles after that. Only
+  // its reads of columns 0 to 7 can therefore come before the write. Each of
+  // those reads that the line above reached is marked, and the classifier
+  // takes the pixel and tag from its copy of the line's first columns.
+  logic       decode_near;
+  logic [2:0] previous_reach;
+  logic [2:0] above_reach;
+  logic [2:0] line_above_reach;
+
+  assign decode_near = decode_column < 12'd8;
 
   always_ff @(posedge clk) begin
     if (decode_accept) begin
-      previous_last   <= decode_info.last;
-      previous_column <= decode_column;
+      previous_reach <= decode_near ? decode_column[2:0] : 3'd7;
       if (decode_info.first) begin
-        pending_valid  <= ~previous_last;
-        pending_column <= previous_column;
+        above_reach <= previous_reach;
       end
     end
   end
 
-  assign line_pending        = decode_info.first ? ~previous_last : pending_valid;
-  assign line_pending_column = decode_info.first ? previous_column : pending_column;
+  assign line_above_reach = decode_info.first ? previous_reach : above_reach;
 
   assign decode_info.first       = decode_column == 12'd0;
   assign decode_info.last        = decode_column == in_width - 12'd1;
-  assign decode_info.forward     = read_request[1] & line_pending & (decode_column == line_pending_column);
+  assign decode_info.forward     = read_request[1] & decode_near & (decode_column[2:0] <= line_above_reach);
   assign decode_info.frame_start = decode_frame_start;
   assign decode_info.above       = decode_above;
   assign decode_info.pair        = decode_line[1:0];

@@ -92,24 +92,37 @@ module pixel_classifier #(
     end
   end
 
-  // Pending last pixel of a short line
-  // A short line's last pixel is written only after the next line starts,
-  // so the next line's read of that column can return an older line's word.
-  // At the column that the writer marks, the pixel above is taken from the
-  // window here, and the tag above from the break result in stage 2.
-  logic [23:0]      break_pixel;
+  // Copy of the line's first columns
+  // The next line's reads of these columns can come before their writes, so
+  // each pixel is kept here as it arrives and its tag in stage 2. A marked
+  // read takes the entry before the next line's own pixel replaces it.
+  logic [3:0]       arrival_count;
+  logic [3:0]       arrival_column;
+  logic             arrival_front;
+  logic [23:0]      front_pixel [8];
   logic [3:0][23:0] arrival_pixel;
 
+  assign arrival_column = column_first ? 4'd0 : arrival_count;
+  assign arrival_front  = ~arrival_column[3];
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_count <= 4'd0;
+    end else if (arrival_front) begin
+      arrival_count <= arrival_column + 4'd1;
+    end
+  end
+
   always_ff @(posedge column_clock) begin
-    if (column_first) begin
-      break_pixel <= newest.pixel[0];
+    if (arrival_front) begin
+      front_pixel[arrival_column[2:0]] <= column_pixel[0];
     end
   end
 
   always_comb begin
     arrival_pixel = column_pixel;
     if (column_forward) begin
-      arrival_pixel[1] = column_first ? newest.pixel[0] : break_pixel;
+      arrival_pixel[1] = front_pixel[arrival_column[2:0]];
     end
   end
 
@@ -185,7 +198,6 @@ module pixel_classifier #(
   logic                  stage1_first;
   logic                  stage1_last;
   logic                  stage1_forward;
-  logic                  stage1_break;
   logic                  stage1_frame_start;
   logic [10:0]           stage1_match;
   logic [7:0]            stage1_luma_left;
@@ -237,7 +249,6 @@ module pixel_classifier #(
     stage1_first       <= centre.first;
     stage1_last        <= centre.last;
     stage1_forward     <= centre.forward;
-    stage1_break       <= event_break;
     stage1_frame_start <= centre.frame_start;
     stage1_match       <= match;
     stage1_luma_left   <= left_luma;
@@ -257,7 +268,6 @@ module pixel_classifier #(
   logic                  stage2_first;
   logic                  stage2_last;
   logic                  stage2_forward;
-  logic                  stage2_break;
   logic                  stage2_frame_start;
   logic [3:0]            stage2_count;
   logic [7:0]            stage2_gradient;
@@ -294,7 +304,6 @@ module pixel_classifier #(
     stage2_first       <= stage1_first;
     stage2_last        <= stage1_last;
     stage2_forward     <= stage1_forward;
-    stage2_break       <= stage1_break;
     stage2_frame_start <= stage1_frame_start;
     stage2_count       <= count;
     stage2_gradient    <= (horizontal_difference > vertical_difference) ? horizontal_difference : vertical_difference;
@@ -327,21 +336,34 @@ module pixel_classifier #(
   // SRAM request in the next step.
 
   logic       evidence;
-  logic [3:0] break_tag;
+  logic [3:0] tag_count;
+  logic [3:0] tag_column;
+  logic       tag_front;
+  logic [3:0] front_tag [8];
   logic [3:0] tag_above;
   logic [2:0] confidence_above;
   logic [2:0] confidence;
   logic       text;
 
-  // Tag of the last pixel scored at a line break, for the marked column
-  // of the next line
-  always_ff @(posedge clk) begin
-    if (stage2_valid & stage2_break) begin
-      break_tag <= {text, confidence};
+  // Tags of the line's first columns
+  assign tag_column = stage2_first ? 4'd0 : tag_count;
+  assign tag_front  = stage2_valid & ~tag_column[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_count <= 4'd0;
+    end else if (tag_front) begin
+      tag_count <= tag_column + 4'd1;
     end
   end
 
-  assign tag_above        = stage2_forward ? break_tag : stage2_tag_above;
+  always_ff @(posedge clk) begin
+    if (tag_front) begin
+      front_tag[tag_column[2:0]] <= {text, confidence};
+    end
+  end
+
+  assign tag_above        = stage2_forward ? front_tag[tag_column[2:0]] : stage2_tag_above;
   assign evidence         = (stage2_gradient >= threshold_gradient) & ((stage2_count >= threshold_eq) | (stage2_run >= threshold_run));
   assign confidence_above = tag_above[2:0];
 

@@ -18,6 +18,12 @@
 // two slots with rising lengths, so that the old word at each short line's
 // last column is always frame A's. Class 1 has an identity kernel and class 0
 // a zero kernel, so every output pixel shows its class.
+//
+// With tight gaps each short line and its gap take the fewest clk_vin cycles
+// that section 7.1 allows (SHORT_MIN_CYCLES core cycles, with DE low for at
+// least one cycle), so that the next line reads the short line's earlier
+// pixels within a few cycles of their scoring. The line before each short
+// line takes the cycles saved, which keeps the mean line period.
 
 localparam int          SHORT_WIDTH       = 800;
 localparam int          SHORT_H_TAPS      = 3;
@@ -30,9 +36,11 @@ localparam logic [15:0] SHORT_REGION      = 16'h08A4;
 localparam logic [23:0] SHORT_COLOUR_A    = 24'h404040;
 localparam int          SHORT_FIRST_ROW   = 3;
 localparam int          SHORT_ROW_STEP    = 4;
+localparam int          SHORT_MIN_CYCLES  = 8;
 
-// Pixels of each line of the frame on the pins
+// Pixels and clk_vin cycles of each line of the frame on the pins
 int          short_length [$];
+int          short_total [$];
 
 // Bench copy of the line memory: {text, conf, RGB} of each ring slot, and
 // each line of the frame under test as the output reads it
@@ -67,12 +75,31 @@ endfunction
 function automatic void short_layout(input int lines, input int lengths [$]);
   int row;
   short_length = {};
-  for (int n = 0; n < lines; n++)
+  short_total = {};
+  for (int n = 0; n < lines; n++) begin
     short_length.push_back(SHORT_WIDTH);
+    short_total.push_back(video_htotal);
+  end
   foreach (lengths[i]) begin
     row = SHORT_FIRST_ROW + SHORT_ROW_STEP * i;
     if (row < lines)
       short_length[row] = lengths[i];
+  end
+endfunction
+
+// Shortest line and gap after each short line
+function automatic void short_tighten();
+  int least;
+  int total;
+  least = int'($ceil(real'(SHORT_MIN_CYCLES) * core_period_ns / vin_period_ns));
+  for (int n = 1; n < short_length.size(); n++) begin
+    if (short_length[n] < SHORT_WIDTH) begin
+      total = short_length[n] + 1;
+      if (total < least)
+        total = least;
+      short_total[n - 1] = short_total[n - 1] + short_total[n] - total;
+      short_total[n] = total;
+    end
   end
 endfunction
 
@@ -182,6 +209,7 @@ task automatic short_frame_out(input int lines, input bit flat, input bit armed)
     if (line == 0 && armed)
       arm_frame(video_sof_expected());
     video_width = short_length[line];
+    video_htotal = short_total[line];
     video_colour = short_pixel(flat, line);
     video_line_out(line);
   end
@@ -205,7 +233,7 @@ endtask
 // A one-line frame ends frame A's output frame, and the frame under test
 // follows its sync lines, as in start_frame_after_sync
 task automatic short_frame_test(input int lines, input logic [15:0] thresh, input int lengths [$],
-                                input real period_ns, input int htotal);
+                                input real period_ns, input int htotal, input bit tight);
   int full [$];
   vin_clock_start(period_ns);
   video_htotal = htotal;
@@ -223,6 +251,8 @@ task automatic short_frame_test(input int lines, input logic [15:0] thresh, inpu
   short_model_frame(1, 1'b0, thresh);
 
   short_layout(lines, lengths);
+  if (tight)
+    short_tighten();
   short_model_frame(lines, 1'b0, thresh);
   short_expect(lines - 2, lines);
   fork
@@ -236,6 +266,12 @@ endtask
 // and incomplete, so it may turn black (section 9). A wrong tag below a
 // short line's last pixel lowers the votes of the three output lines that
 // follow that black line, so those lines are reported with the short line.
+// With tight gaps the line after a short line is measured over the short line
+// alone, so the output line that takes it as its line k + 2 may also miss its
+// window and turn black. A wrong tag below one of the short line's earlier
+// pixels first shows in the output lines from one above the short line to two
+// below it, and the three of these that are judged strictly are reported with
+// the short line.
 function automatic string short_name(input int length);
   if (length == 1)
     return "1 pixel";
@@ -246,20 +282,22 @@ function automatic int short_lines_for(input int lengths [$]);
   return SHORT_FIRST_ROW + SHORT_ROW_STEP * (lengths.size() - 1) + 8;
 endfunction
 
-task automatic short_judge(input int lines, input int lengths [$], input string what);
+task automatic short_judge(input int lines, input int lengths [$], input string what, input bit tight);
   int    row;
+  int    named;
   int    wrong;
   bit    black_allowed;
   string name;
+  named = tight ? 0 : 3;
   wait_lines(lines - 2, 1500.0);
   for (int k = 0; k < lines - 2; k++) begin
     black_allowed = 1'b0;
     name = what;
     foreach (lengths[i]) begin
       row = SHORT_FIRST_ROW + SHORT_ROW_STEP * i;
-      if (k >= row + 3 && k <= row + 5)
+      if (k >= row + named && k <= row + named + 2)
         name = $sformatf("%s, input line %0d of %s", what, row, short_name(lengths[i]));
-      if (k == row - 2)
+      if (k == row - 2 || (tight && k == row - 1))
         black_allowed = 1'b1;
     end
     void'(judge_lines(k, k, black_allowed, name));
@@ -267,11 +305,11 @@ task automatic short_judge(input int lines, input int lengths [$], input string 
   foreach (lengths[i]) begin
     row = SHORT_FIRST_ROW + SHORT_ROW_STEP * i;
     wrong = 0;
-    for (int k = row + 3; k <= row + 5; k++)
+    for (int k = row + named; k <= row + named + 2; k++)
       if (line_bad[k] > 0)
         wrong = wrong + 1;
     note($sformatf("%s: input line %0d of %s, %0d of output lines %0d to %0d wrong", what, row,
-                   short_name(lengths[i]), wrong, row + 3, row + 5));
+                   short_name(lengths[i]), wrong, row + named, row + named + 2));
   end
   wait (!video_busy);
 endtask
@@ -279,11 +317,13 @@ endtask
 task automatic test_short_line();
   int          all_lengths [$];
   int          step_lengths [$];
+  int          tight_step_lengths [$];
   logic [15:0] status;
 
   watchdog_us = 4000.0;
   all_lengths = '{1, 2, 3, 4, 5, 6, 7, 8};
   step_lengths = '{1, 4, 7};
+  tight_step_lengths = '{2, 3};
   video_source = SOURCE_FLAT;
   video_odd_longer = 0;
   video_stop = 1'b0;
@@ -305,16 +345,26 @@ task automatic test_short_line();
 
   // Evidence everywhere, 100 MHz and 40 MHz
   short_frame_a();
-  short_frame_test(short_lines_for(all_lengths), SHORT_THRESH_ALL, all_lengths, 10.0, 1700);
-  short_judge(short_lines_for(all_lengths), all_lengths, "short_line at 100 MHz");
+  short_frame_test(short_lines_for(all_lengths), SHORT_THRESH_ALL, all_lengths, 10.0, 1700, 1'b0);
+  short_judge(short_lines_for(all_lengths), all_lengths, "short_line at 100 MHz", 1'b0);
   short_frame_a();
-  short_frame_test(short_lines_for(all_lengths), SHORT_THRESH_ALL, all_lengths, 25.0, 840);
-  short_judge(short_lines_for(all_lengths), all_lengths, "short_line at 40 MHz");
+  short_frame_test(short_lines_for(all_lengths), SHORT_THRESH_ALL, all_lengths, 25.0, 840, 1'b0);
+  short_judge(short_lines_for(all_lengths), all_lengths, "short_line at 40 MHz", 1'b0);
 
   // Evidence from the luma step to the line above, 100 MHz
   short_frame_a();
-  short_frame_test(short_lines_for(step_lengths), SHORT_THRESH_STEP, step_lengths, 10.0, 1700);
-  short_judge(short_lines_for(step_lengths), step_lengths, "short_line, luma step at 100 MHz");
+  short_frame_test(short_lines_for(step_lengths), SHORT_THRESH_STEP, step_lengths, 10.0, 1700, 1'b0);
+  short_judge(short_lines_for(step_lengths), step_lengths, "short_line, luma step at 100 MHz", 1'b0);
+
+  // Evidence everywhere, tight gaps at 50 MHz
+  short_frame_a();
+  short_frame_test(short_lines_for(all_lengths), SHORT_THRESH_ALL, all_lengths, 20.0, 850, 1'b1);
+  short_judge(short_lines_for(all_lengths), all_lengths, "short_line, tight gaps at 50 MHz", 1'b1);
+
+  // Evidence from the luma step, tight gaps at 50 MHz: the pixels above
+  short_frame_a();
+  short_frame_test(short_lines_for(tight_step_lengths), SHORT_THRESH_STEP, tight_step_lengths, 20.0, 850, 1'b1);
+  short_judge(short_lines_for(tight_step_lengths), tight_step_lengths, "short_line, luma step, tight gaps at 50 MHz", 1'b1);
 
   read_status(status);
   check(!status[2], "short_line: STATUS.FIFO_OVF set");
