@@ -34,12 +34,6 @@ define picture
 DEF=$(1) IMAGE=$(2) $(PICTURE) flow/image.tcl > $(2:.png=_image.log) 2>&1
 endef
 
-# $(call picture_selection,SCRIPT,DEF,PNG): highlights need the GUI session
-define picture_selection
-DEF=$(2) IMAGE=$(3) QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 $(1) > $(3:.png=_image.log) 2>&1
-test -s $(3)
-endef
-
 TOOL_VERSIONS = $(SYNTHESIS) --version; laypnr --version; openroad -version
 
 # GDS: KLayout with the kit's technology; seal ring and metal fill from the
