@@ -534,7 +534,11 @@ see the same insertion delay. clk_vin enters on the west side in the middle of
 the input bus. The capture registers are placed at their pads and have a
 tree of their own from the shift-mode clock multiplexer beside the clk_vin
 pad, under 2.0 ns from the pad's core pin at the slow corner (section 6). The
-FIFO write side has its own tree from the same multiplexer. clk_spi enters at
+FIFO write side has its own tree from the same multiplexer, which runs
+through the entry clock gates and is longer. Sign-off holds registers on port
+paths to within 0.5 ns of their domain's mean clock arrival, so delay buffers
+at the root of the capture tree bring the clk_vin arrivals within 0.45 ns of
+one another at the slow corner, derates included. clk_spi enters at
 the north with a small tree beside the SPI pads. The shift-mode clock
 multiplexers sit at the roots of the clk_vin and clk_spi trees, and the clock
 gates of section 11.2 at the roots of the register groups they enable.

@@ -46,6 +46,22 @@ foreach term $shift_inputs {
   [$term getInst] setPlacementStatus FIRM
 }
 
+# The test-mode decode runs across the core to both muxes. It is a constant
+# in every mode, so repair leaves it alone, but sign-off holds its slew to
+# the library's limit: a strong buffer beside its driver takes the two wires.
+set select_pins [get_pins {u_core.u_clk_rst.u_vin_mux.u_cell/S u_core.u_clk_rst.u_spi_mux.u_cell/S}]
+set select_net  [get_nets -of_objects [lindex $select_pins 0]]
+if {[get_full_name [get_nets -of_objects [lindex $select_pins 1]]] ne [get_full_name $select_net]} {
+  error "the clock muxes' select pins are on different nets"
+}
+set select_driver [get_pins -of_objects $select_net -filter "direction == output"]
+set driver_box    [[$block findInst [get_full_name [get_cells -of_objects $select_driver]]] getBBox]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $select_net] -load_pins $select_pins \
+  -location [list [expr {[$driver_box xMax] / double($dbu)}] [expr {[$driver_box yMin] / double($dbu)}]] \
+  -buffer_name clock_mux_select -net_name clock_mux_select
+set_dont_touch [get_cells clock_mux_select*]
+detailed_placement
+
 # ============================================================================
 # Forwarded clock
 # ============================================================================
@@ -191,6 +207,60 @@ foreach name {u_core.u_clk_rst.u_vin_mux.u_cell u_core.u_clk_rst.u_spi_mux.u_cel
 # Port budgets follow the built tree, so every mode is read again
 set ::clock_tree_built 1
 read_scene_constraints
+
+# ============================================================================
+# Capture branch delay
+# ============================================================================
+
+# Sign-off holds registers on port paths to within 0.5 ns of the mean clock
+# arrival of their domain. The capture branch is far shorter than the FIFO's
+# tree, which runs through the entry clock gates, so buffers go in at the
+# branch's root until clk_vin spreads over at most 0.45 ns in the flow mode at
+# the slow corner, derates included.
+set capture_spread 0.45
+set capture_delays 0
+
+# Earliest and latest clk_vin arrival, and the earliest register
+proc clk_vin_latency {} {
+  set file $::env(OUT_DIR)/clk_vin_latency.txt
+  report_clock_latency -clock clk_vin -scenes flow_slow -digits 3 > $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set earliest ""
+  foreach line $lines {
+    if {$earliest eq "" && [regexp {^\s*([0-9.]+)\s+network latency (\S+)$} $line -> time pin]} {
+      set earliest $pin
+    }
+    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+) latency$} $line -> low high]} {
+      return [list $low $high $earliest]
+    }
+  }
+  error "no clk_vin latency in $file"
+}
+
+estimate_parasitics -placement
+set capture_root [lindex [get_cells clk_vin_capture_root*] 0]
+set chain_head   [get_pins [get_full_name $capture_root]/A]
+lassign [clk_vin_latency] low high earliest
+puts [format "clk_vin arrivals %.3f to %.3f ns, earliest at %s" $low $high $earliest]
+while {$high - $low > $capture_spread && [string match u_core.u_vin_capture.* $earliest]} {
+  if {$capture_delays == 12} {
+    error "capture branch still [expr {$high - $low}] ns ahead after $capture_delays delay buffers"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $chain_head]] \
+    -load_pins [list $chain_head] \
+    -location [list [expr {[$mux_box xMax] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]] \
+    -buffer_name clk_vin_capture_delay -net_name clk_vin_capture_delay
+  incr capture_delays
+  set driver     [get_pins -of_objects [get_nets -of_objects $chain_head] -filter "direction == output"]
+  set chain_head [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  estimate_parasitics -placement
+  lassign [clk_vin_latency] low high earliest
+}
+detailed_placement
+puts [format "%d delay buffers at the capture root: clk_vin arrivals %.3f to %.3f ns, earliest at %s" \
+  $capture_delays $low $high $earliest]
 
 # Hold into the SRAMs needs 0.1 ns of margin, 0.05 ns more than the
 # registers get: the uncertainty at their clock pins adds it while the
