@@ -80,10 +80,7 @@
       "+test=dr08",
       "+test=coef",
       "+test=frames",
-      "+test=dither",
-      "+test=out_frame_start",
-      "+test=in_frame_start",
-      "+test=short_line"
+      "+test=dither"
     ]
   },
   "spec": "doc/spec.rst",

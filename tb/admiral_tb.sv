@@ -249,6 +249,8 @@ module admiral_tb;
       test_name = "virus";
     $display("Admiral-SCL bench: test=%s, core clock %0.3f ns", test_name, core_period_ns);
 
+    // The sign-off bench takes at most 12 runs, so dr08 goes on with the
+    // short-line test and frames with the two frame-start tests
     case (test_name)
       "virus":  test_virus();
       "resets": test_resets();
@@ -258,9 +260,16 @@ module admiral_tb;
       "dr05":   test_dr05();
       "dr06":   test_dr06();
       "dr07":   test_dr07();
-      "dr08":   test_dr08();
+      "dr08": begin
+        test_dr08();
+        test_short_line();
+      end
       "coef":   test_coef();
-      "frames": test_frames();
+      "frames": begin
+        test_frames();
+        test_out_frame_start();
+        test_in_frame_start();
+      end
       "dither": test_dither();
       "out_frame_start": test_out_frame_start();
       "in_frame_start":  test_in_frame_start();

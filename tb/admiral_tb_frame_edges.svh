@@ -78,7 +78,7 @@ task automatic test_out_frame_start();
   int rise;
   int vs_high;
 
-  watchdog_us = 2000.0;
+  watchdog_us = $realtime / 1000.0 + 2000.0;
   chip_reset(300.0);
   monitor_stop();
   expect_none();
@@ -190,7 +190,7 @@ endtask
 task automatic test_in_frame_start();
   int lines;
 
-  watchdog_us = 4000.0;
+  watchdog_us = $realtime / 1000.0 + 4000.0;
   lines = plusarg_int("lines", 12);
   chip_reset(300.0);
   monitor_stop();

@@ -320,7 +320,7 @@ task automatic test_short_line();
   int          tight_step_lengths [$];
   logic [15:0] status;
 
-  watchdog_us = 4000.0;
+  watchdog_us = $realtime / 1000.0 + 4000.0;
   all_lengths = '{1, 2, 3, 4, 5, 6, 7, 8};
   step_lengths = '{1, 4, 7};
   tight_step_lengths = '{2, 3};
