@@ -48,17 +48,18 @@ foreach term $shift_inputs {
 
 # The test-mode decode runs across the core to both muxes. It is a constant
 # in every mode, so repair leaves it alone, but sign-off holds its slew to
-# the library's limit: a strong buffer beside its driver takes the two wires.
-set select_pins [get_pins {u_core.u_clk_rst.u_vin_mux.u_cell/S u_core.u_clk_rst.u_spi_mux.u_cell/S}]
-set select_net  [get_nets -of_objects [lindex $select_pins 0]]
-if {[get_full_name [get_nets -of_objects [lindex $select_pins 1]]] ne [get_full_name $select_net]} {
-  error "the clock muxes' select pins are on different nets"
+# the library's limit: a strong buffer beside each driver takes the wires.
+set select_loads [dict create]
+foreach pin [get_pins {u_core.u_clk_rst.u_vin_mux.u_cell/S u_core.u_clk_rst.u_spi_mux.u_cell/S}] {
+  dict lappend select_loads [get_full_name [get_nets -of_objects $pin]] $pin
 }
-set select_driver [get_pins -of_objects $select_net -filter "direction == output"]
-set driver_box    [[$block findInst [get_full_name [get_cells -of_objects $select_driver]]] getBBox]
-insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $select_net] -load_pins $select_pins \
-  -location [list [expr {[$driver_box xMax] / double($dbu)}] [expr {[$driver_box yMin] / double($dbu)}]] \
-  -buffer_name clock_mux_select -net_name clock_mux_select
+dict for {net pins} $select_loads {
+  set select_driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  set driver_box    [[$block findInst [get_full_name [get_cells -of_objects $select_driver]]] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+    -location [list [expr {[$driver_box xMax] / double($dbu)}] [expr {[$driver_box yMin] / double($dbu)}]] \
+    -buffer_name clock_mux_select -net_name clock_mux_select
+}
 set_dont_touch [get_cells clock_mux_select*]
 detailed_placement
 

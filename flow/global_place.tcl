@@ -44,6 +44,22 @@ foreach port [get_ports vin_*] {
 }
 puts "[llength $capture_registers] input capture registers held at their pads"
 
+# The vout_r output registers end the scan chains, whose last flop must lie
+# beside the shift multiplexer at its pad, so they are held the same way
+foreach port [get_ports vout_r*] {
+  set pad [port_pad [get_full_name $port]]
+  set box [$pad getBBox]
+  foreach register [driving_registers [[$pad findITerm c2p] getNet] 1] {
+    set master [$register getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend capture_registers $register
+  }
+}
+puts "[llength $capture_registers] capture and vout_r output registers held at their pads"
+
 # ============================================================================
 # Placement
 # ============================================================================
