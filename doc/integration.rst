@@ -10,31 +10,32 @@ Admiral-SCL Integration Notes
 Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
 ``admiral`` with its own pad ring. It takes 24-bit RGB from a DVI receiver,
 drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
-programmed over SPI. Release 1.3 adds a 6-bit output for 18-bit panels, as
-a functional ECO on the routed layout of release 1.2. Ports and registers
-are specified in the Admiral-SCL Interface Specification, and the position
-of every pad in the Admiral-SCL Pad Order. Figures below come from run 21 of
-the run records, a whole sign-off run with ``--record`` on the layout of
-commit 779edb7, and from the project's own steps on the same build, unless
-another run is named. The clean checkout of the release made the same DEF
-and GDS byte for byte. The open items are in section 7.
+programmed over SPI, and it also drives 18-bit panels through a 6-bit
+output. Release 1.4 mends faults of release 1.3 in the RTL and is laid out
+again from the RTL by the flow, with no ECO. Ports and registers are
+specified in the Admiral-SCL Interface Specification, and the position of
+every pad in the Admiral-SCL Pad Order. Figures below come from run 30 of
+the run records, ``make signoff`` with ``--record`` from a clean checkout of
+commit f6a4227, which ran the whole sign-off and the project's own steps on
+one build, unless another run is named. A second build of the same commit
+made the same DEF and GDS byte for byte. The open items are in section 7.
 
 
 1. Die and Pad Ring
 ===================
 
-The die is square. Its size in run 21 is given below.
+The die is square. Its size in run 30 is given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run 21
+     - Run 30
    * - Die
-     - 3,045 x 3,045 um (9.27 mm2)
+     - 3,059 x 3,059 um (9.36 mm2)
    * - Core
-     - 2,334.7 x 2,332.3 um, utilization 53.8%
+     - 2,348.6 x 2,347.4 um, utilization 53.8%
    * - Pads
      - 83: 65 signal pads and 18 supply pads
    * - Pad cells
@@ -42,7 +43,7 @@ The die is square. Its size in run 21 is given below.
    * - Bond pads
      - 70 x 70 um, centers 105 um from the die edge, outside the pad cells
    * - Bond pad pitch
-     - 92 um on the east side, 99 um west, 138 um north, 146 um south
+     - 92 um on the east side, 99 um west, 138 um north, 147 um south
    * - Seal ring
      - Within the outer 70 um of the die
 
@@ -52,10 +53,11 @@ north, clk_core and the test pins on the south. Bond pad centers, pad cells
 and supply pairs are listed in the Admiral-SCL Pad Order, which the
 pad-order generator (``make pad-order``) writes from the flow settings and the
 routed layout after checking the order against the specification's rules.
-Its positions are those of the layout of run 21, the same as release 1.2's. The die is 1 um smaller
-than in release 1.1, because synthesis of the scoped crossing constraints
-gave 27 fewer cells, so the north and east pads moved 1 um inward. No package or bond diagram
-is part of the hand-off. vin_hs has a pad but is not
+Its positions are those of the layout of run 30. The die is 14 um larger
+than release 1.3's, because synthesis of the release 1.4 RTL gives more
+cells (36,329 in run 30), so the north and east pads moved 14 um outward and
+the south pads 1 um to 16 um to the east. The pad sequence is unchanged. No
+package or bond diagram is part of the hand-off. vin_hs has a pad but is not
 used inside the chip.
 
 
@@ -71,9 +73,11 @@ drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
 
 Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
 testbench on the routed netlist: the power virus and the two busiest legal
-modes, full1600 and busy1440 (all on the layout of run 21). The pad cells are reported as one
-figure, not split between VDD and IOVDD, and the rest is drawn from VDD. IR
-drop is the static drop of each core rail at the workload's own power.
+modes, full1600 and busy1440 (all in run 30). The row with OUT_6BIT set is
+run 20, which was measured on release 1.3's layout and not repeated on
+release 1.4. The pad cells are reported as one figure, not split between VDD
+and IOVDD, and the rest is drawn from VDD. IR drop is the static drop of each
+core rail at the workload's own power.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +90,11 @@ drop is the static drop of each core rail at the workload's own power.
      - IR drop VDD (%)
      - IR drop VSS (%)
    * - virus
-     - 183.5
+     - 184.1
      - 71.1
-     - 112.5
-     - 0.273
-     - 0.275
+     - 113.0
+     - 0.298
+     - 0.283
    * - virus, OUT_6BIT set (run 20)
      - 169.0
      - 56.5
@@ -98,29 +102,32 @@ drop is the static drop of each core rail at the workload's own power.
      - 0.273
      - 0.275
    * - full1600
-     - 137.7
+     - 140.1
      - 70.8
-     - 66.9
-     - 0.208
-     - 0.190
+     - 69.3
+     - 0.221
+     - 0.201
    * - busy1440
-     - 219.4
+     - 221.8
      - 92.1
-     - 127.3
-     - 0.332
-     - 0.312
+     - 129.7
+     - 0.349
+     - 0.340
 
 The specification's limit is 1.6% of 1.2 V (19.2 mV) on each rail at the
-virus power, which is 2% at 1.25 times that power (229.4 mW). busy1440 draws
-more than the virus but less than 229.4 mW (section 7). At 1.25 times its own
-power busy1440 drops 0.414% on VDD and 0.391% on VSS, against 2% (Admiral-SCL
+virus power, which is 2% at 1.25 times that power (230.1 mW). busy1440 draws
+more than the virus but less than 230.1 mW (section 7). At 1.25 times its own
+power busy1440 drops 0.436% on VDD and 0.425% on VSS, against 2% (Admiral-SCL
 IR Report). The virus keeps OUT_6BIT clear, since with it set the output
 registers' low bits stand still and the chip draws less. The hot spots of
-the virus before the grid fixes, each with its cause, its fix and its drop
-in run 21, are listed in the Admiral-SCL IR Hot Spots and Fixes. Clock
-buffers are not spread: a spreading step lowered no drop, and in run 16 no
-mesh cell draws more than 0.11 mW of clock power. The IR-drop analysis
-covers VDD and VSS of the core only. The IO supplies were not analysed.
+the virus before the grid fixes, each with its cause and its fix, are listed
+in the Admiral-SCL IR Hot Spots and Fixes with their drop in run 30, at most
+3.58 mV on VDD and 3.40 mV on VSS. Clock buffers
+are not spread, because a spreading step lowered no drop on release 1.1's
+layout (run 15). The clock power of each mesh cell, at most 0.11 mW in run 16
+on release 1.2's layout, was not measured on release 1.4. The IR-drop
+analysis covers VDD and VSS of the core only. The IO supplies were not
+analysed.
 
 
 3. Clocks and Board Timing
@@ -170,12 +177,15 @@ Specification, section 9.1) and drives the two low bits of each colour low.
 The copy of the bit changes only at an output frame start, and the pin
 timing is the same in both modes.
 
-At the slow corner the clk_vin pad takes 1.19 ns from the port and its tree
-1.08 ns to 1.13 ns more to the input registers, within the specification's
-2.0 ns (Admiral-SCL Specification, section 6.2). Each input bit carries hold
-delay, which shift mode needs in any case. The worst input bit keeps 0.59 ns
-of setup slack in func and 0.90 ns of hold slack in shift at the slow corner
-(make input-bus on the layout of run 21).
+At the slow corner the clk_vin pad takes 1.19 ns from the port and the tree
+of the input registers 1.48 ns to 1.53 ns more, within the specification's
+2.0 ns (Admiral-SCL Specification, section 6.2). The clock tree stage adds
+delay buffers at the root of that tree until the clk_vin arrivals spread over
+at most 0.45 ns (0.24 ns in run 30), because sign-off holds registers on port
+paths to within 0.5 ns of their domain's mean clock arrival. Each input bit carries hold
+delay, which shift mode needs in any case. The worst input bit keeps 0.30 ns
+of setup slack in func and 1.01 ns of hold slack in shift at the slow corner
+(make input-bus on the layout of run 30).
 
 
 4. Resets
@@ -209,7 +219,10 @@ that the board and the software must keep are listed below.
      - SPI bit counter and shift registers
 
 No clock needs to run during rst_n. test_mode may change only while rst_n is
-low, and the soft resets act only in func mode.
+low, and the soft resets act only in func mode. In run 30 the four-state
+reset simulation of the final netlist, with clk_vin at 20 MHz and at
+100 MHz, found vout_de, vout_hs, vout_vs, spi_miso and clk_vout known over
+234.6 us after reset.
 
 
 5. Test Modes
@@ -223,21 +236,23 @@ held at 0 in func and bist mode.
 
 Full scan covers every register except the SRAM contents, in 8 chains. Chain
 k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. Its first register is
-the capture register of vin_r[k], 82 um from that pad, and its last the
-output register of vout_r[k], 8 to 19 um from the shift multiplexer. In run 21
-the chains hold 635 to 642 flops, within the specification's 10 flops of each
-other, with 105.9 mm of flop-to-flop wiring and no hop over 1,246 um. The
-ECO put its 18 registers into chains 0, 2, 3, 4 and 7 without lengthening
-the longest chain.
+the capture register of vin_r[k], 81 um from that pad, and its last the
+output register of vout_r[k], which placement holds at its pad as it holds
+the capture registers, 8 to 11 um from the shift multiplexer. In run 30 the
+chains hold 681 to 688 flops, within the specification's 10 flops of each
+other, with 108.9 mm of flop-to-flop wiring and no hop over 1,038 um.
 
 For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
 every register, the clk_vin and clk_spi domains included. clk_vin and clk_spi
-are not used. scan_en at 1 shifts and at 0 captures. The tester drives the
+are not used. Each of the two clock multiplexers that put those domains on
+clk_core takes its select from the test_mode decode through a dont-touch 8x
+buffer of its own, which keeps the slew at the select pin within the
+library's limit. scan_en at 1 shifts and at 0 captures. The tester drives the
 inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
 outputs 10 ns before the next one. The reset synchronizers pass rst_n
 straight through in shift mode, so rst_n must stay high while a pattern is
-shifted. The scan shift simulation of the run 21 netlist shifts all 8 chains
-in 3,210 cycles at 25 MHz.
+shifted. The scan shift simulation of the run 30 netlist shifts all 8 chains
+in 3,440 cycles at 25 MHz.
 
 5.2 Memory BIST
 ---------------
@@ -256,7 +271,7 @@ started in one of two ways:
 
 BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
 (Admiral-SCL Interface Specification, section 4.2). The coefficients must be
-written again after a run. In run 21 the BIST simulation of the final netlist
+written again after a run. In run 30 the BIST simulation of the final netlist
 ended after 20,492 cycles with DONE set and FAIL at 0.
 
 
@@ -304,9 +319,9 @@ the slow and fast corners. The timing extraction does not see the metal fill
 (Admiral-SCL Specification, section 4.4). Fill keeps 2 um from every clock
 wire on its own layer and 1 um on the layers above and below. Extracted again
 with the fill of the final GDS as grounded metal, the layout still meets
-setup and hold in every mode and corner (run 21: setup +0.243 ns on a new
-path of the ECO into vout_r[6], hold +0.091 ns), and no scan input path
-moves by more than 0.011 ns, so the views without fill stand.
+setup and hold in every mode and corner (run 30: setup +0.979 ns into a
+compare register of the memory BIST, hold +0.099 ns), and no scan input path
+moves by more than 0.009 ns, so the views without fill stand.
 
 The hand-off also includes the Admiral-SCL Pad Order, the Admiral-SCL Timing
 Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
@@ -315,8 +330,12 @@ Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
 7. Open Items
 =============
 
-Every check of the sign-off command passes on the layout of run 21. The
-item below remains open, with its figure.
+Every check of the sign-off command passes on the layout of run 30. The
+PDK's stricter antenna deck found no marker in its 31 rule categories on the
+GDS of that layout (MD5 5f3d69202d480fdc61141ffc85e111dd) in 1,886 s.
+The PDK's extra DRC rules passed on the same GDS in 3,014 s, with the 1,063
+markers where a bond pad meets its I/O cell, inside black boxes, not
+counted. The item below remains open, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +344,9 @@ item below remains open, with its figure.
    * - Item
      - Figure
    * - Busiest load
-     - busy1440 draws 219.4 mW against the virus's 183.5 mW, and 13.3 mW in
-       the filters against 8.3 mW, though less than 1.25 times the virus
-       power (229.4 mW). IR drop of every workload is within the limit
-       (busy1440: VDD 0.332%, VSS 0.312%; at 1.25 times its own power
-       0.414% and 0.391%, against 2%).
+     - busy1440 draws 221.8 mW against the virus's 184.1 mW, and 13.29 mW
+       in the filters against 8.35 mW, though less than 1.25 times the virus
+       power (230.1 mW). full1600 also draws more in the filters
+       (10.77 mW). IR drop of every workload is within the limit (busy1440:
+       VDD 0.349%, VSS 0.340%; at 1.25 times its own power 0.436% and
+       0.425%, against 2%).
