@@ -344,3 +344,12 @@ are within the GDSII limit of 8,191.
   modules, so a raw use of rst_n inside one of them would still pass.
 - The flow and sign-off count cells differently: 36,329 in the flow's
   synthesis log, 36,301 in the sign-off figure ``synth_cells``.
+
+8. CI
+-----
+
+``.ci/run`` on a clean clone of commit 638976a with an empty HOME and an
+empty build folder: ``11 passed, 0 failed`` in 2,423 s. The sign-off step
+took 2,135 s of it, against about 1,600 s for the whole run before release
+1.4, because the bench runs ``test=frames`` and ``test=dr08`` now carry the
+frame-start and short-line tests and the mutant draw repeats them.
