@@ -616,7 +616,10 @@ VDD ring on the north and south, and on TopMetal2 on the east and west, with
 TopVia2 arrays onto the pad rail and the ring. TopMetal1 and TopMetal2 wider
 than 30 um need slits (the PDK's rule Slt.c), so each join is drawn as strips
 of at most 28 um, 5 um apart. A gap never crosses one of the ring generator's
-own pad straps, which would leave a notch under the minimum spacing.
+own pad straps, which would leave a notch under the minimum spacing. Beside a
+TopMetal2 line wider than 5 um, over a parallel run of more than 50 um, the
+PDK's rule TM2.bR asks for 5 um of space, so the two 13 um rings stand 5 um
+apart. The project step ``make tm2-space`` measures the rule on the final GDS.
 
 The grid is given in the following table. Pitches are per VDD/VSS pair, and
 offsets are from the core edge.
@@ -630,7 +633,7 @@ offsets are from the core edge.
      - Width (um)
      - Pitch (um)
      - Joins
-   * - Core ring, 3 um from the core, 3 um spacing, VDD outer
+   * - Core ring, 3 um from the core, 5 um spacing, VDD outer
      - TopMetal1 east and west, TopMetal2 north and south
      - 13.0
      - 

@@ -237,9 +237,12 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core: ring fed by the pads, TopMetal straps, Metal1 rails
+# Core: ring fed by the pads, TopMetal straps, Metal1 rails. Beside a
+# TopMetal2 line wider than 5 um, over a run of more than 50 um, TopMetal2
+# needs 5 um of space (the PDK's rule TM2.bR), so the two rings of 13 um
+# stand 5 um apart.
 define_pdn_grid -name core_grid -voltage_domains CORE -connect_to_pads
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 13.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 13.0 -spacings 5.0 \
   -core_offsets 3.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
