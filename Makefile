@@ -539,6 +539,38 @@ test-pad-order:
 	grep '^FAIL' $(BUILD)/pad_order_miss.txt
 
 # ============================================================================
+# TopMetal2 wide-line spacing
+# ============================================================================
+
+# The PDK's rule TM2.bR on the final GDS. The sign-off drc run reads the
+# PDK's deck, which reports no marker here where two wide lines face each
+# other, so this check measures the rule itself (signoff/pending).
+TM2_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+TM2_GDS    ?= $(FINAL_DIR)/admiral.gds
+TM2_REPORT ?= $(FINAL_DIR)/tm2_space.txt
+TM2_CASES  := $(BUILD)/test_tm2_space
+
+.PHONY: tm2-space test-tm2-space
+
+tm2-space: $(TM2_GDS)
+	python3 scripts/check_tm2_space.py check --gds $(TM2_GDS) --top admiral --rules $(TM2_RULES) --report $(TM2_REPORT)
+
+# Each small layout must give its own number of markers, a layout that
+# breaks the rule must fail the check, and a missing GDS is no pass
+test-tm2-space:
+	rm -rf $(TM2_CASES) && mkdir -p $(TM2_CASES)
+	python3 scripts/check_tm2_space.py cases --out $(TM2_CASES) > $(TM2_CASES)/cases.list
+	while read name expected; do \
+	  python3 scripts/check_tm2_space.py check --gds $(TM2_CASES)/$$name.gds --top tm2_case --rules $(TM2_RULES) \
+	    > $(TM2_CASES)/$$name.txt; status=$$?; \
+	  grep -qx "markers: $$expected" $(TM2_CASES)/$$name.txt || { echo "FAIL $$name: not $$expected markers"; exit 1; }; \
+	  test $$status -eq $$([ $$expected -eq 0 ] && echo 0 || echo 1) || { echo "FAIL $$name: exit $$status"; exit 1; }; \
+	  echo "PASS $$name: $$expected markers, exit $$status"; \
+	done < $(TM2_CASES)/cases.list
+	test $$(wc -l < $(TM2_CASES)/cases.list) -eq 5
+	python3 scripts/check_tm2_space.py check --gds $(TM2_CASES)/none.gds --top tm2_case --rules $(TM2_RULES); test $$? -eq 2
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

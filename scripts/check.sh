@@ -33,7 +33,7 @@ step signoff    signoff run signoff/admiral.toml -j 4 --only lock,design,bench,m
 step flow       make BUILD="$BUILD" synth floorplan place
 step equiv      make BUILD="$BUILD" equiv
 step early      make BUILD="$BUILD" early
-step floorplan  make BUILD="$BUILD" check-floorplan test-check-floorplan check-pad-order test-pad-order
+step floorplan  make BUILD="$BUILD" check-floorplan test-check-floorplan check-pad-order test-pad-order test-tm2-space
 step netlist    make BUILD="$BUILD" scan-sim reset-sim bist-sim test-netlist-sim
 step timeout    make BUILD="$BUILD" timeout-sim test-timeout-sim
 step reports    make BUILD="$BUILD" test-reports test-hotspot-list

@@ -76,6 +76,7 @@ step power-compare    make BUILD="$BUILD" power-compare
 step timing-report    make BUILD="$BUILD" timing-report
 step ir-report        make BUILD="$BUILD" ir-report
 step fill-coupling    make BUILD="$BUILD" fill-coupling
+step tm2-space        make BUILD="$BUILD" tm2-space
 step pad-order        pad_order
 
 echo "$passed passed, $failed failed"
