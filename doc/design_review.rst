@@ -15,8 +15,9 @@ DR-14 to DR-18 from the same review of later changes to it, DR-19 from a
 failing bench run, DR-20 to DR-26 from a read of release 1.1 and a
 rebuild of it from a clean checkout, DR-27 from the change request of
 release 1.3, DR-28 from a netlist simulation of release 1.3 in shift mode,
-and DR-29 to DR-32 from simulations of release 1.3's RTL at the ports
-and of its first mend.
+DR-29 to DR-32 from simulations of release 1.3's RTL at the ports
+and of its first mend, and DR-33 from a DRC run of release 1.4's GDS with
+the PDK's rule TM2.bR.
 
 Severity is one of four grades: a finding blocks a requirement, fails
 sign-off, fails on the tester, or degrades margin. A finding stays open until
@@ -420,4 +421,17 @@ The findings are listed below.
        covers a short line's last pixel (section 8.2). No stall.
      - Bench run test=short_line, tight gaps at 50 MHz (evidence everywhere
        and a luma step), and the sign-off run.
+     - Closed.
+   * - DR-33
+     - The core rings, 13 um wide on TopMetal2 along the north and south
+       sides, ran 3 um apart over 2,400 um. Beside a TopMetal2 line wider
+       than 5 um, over a run of more than 50 um, the PDK's rule TM2.bR asks
+       for 5 um: 2 markers, at (1529.52, 337.82) and (1529.52, 2720.20). The
+       sign-off drc run gave none, since the PDK's deck measures the rule
+       with KLayout's shielding on (section 5).
+     - Fails sign-off
+     - The rings stand 5 um apart. The project step ``make tm2-space``
+       measures the rule on the final GDS with shielding off.
+     - make tm2-space on the final GDS and its failure cases
+       (make test-tm2-space), and the sign-off run.
      - Closed.

@@ -11,31 +11,32 @@ Admiral-SCL is a monitor scaler chip in IHP SG13G2, one flat level named
 ``admiral`` with its own pad ring. It takes 24-bit RGB from a DVI receiver,
 drives a 1600 x 900 panel at one pixel per 100 MHz core cycle and is
 programmed over SPI, and it also drives 18-bit panels through a 6-bit
-output. Release 1.4 mends faults of release 1.3 in the RTL and is laid out
-again from the RTL by the flow, with no ECO. Ports and registers are
+output. Release 1.5 has the RTL of release 1.4 and is laid out from it by
+the flow, with the core rings 5 um apart on TopMetal2 to meet the PDK's rule
+TM2.bR. Ports and registers are
 specified in the Admiral-SCL Interface Specification, and the position of
-every pad in the Admiral-SCL Pad Order. Figures below come from run 30 of
+every pad in the Admiral-SCL Pad Order. Figures below come from run 31 of
 the run records, ``make signoff`` with ``--record`` from a clean checkout of
-commit f6a4227, which ran the whole sign-off and the project's own steps on
-one build, unless another run is named. A second build of the same commit
+commit 0ae2619, which ran the whole sign-off and the project's own steps on
+one build, unless another run is named. A second build with the same layout inputs
 made the same DEF and GDS byte for byte. The open items are in section 7.
 
 
 1. Die and Pad Ring
 ===================
 
-The die is square. Its size in run 30 is given below.
+The die is square. Its size in run 31 is given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run 30
+     - Run 31
    * - Die
      - 3,059 x 3,059 um (9.36 mm2)
    * - Core
-     - 2,348.6 x 2,347.4 um, utilization 53.8%
+     - 2,348.6 x 2,347.4 um, utilization 53.7%
    * - Pads
      - 83: 65 signal pads and 18 supply pads
    * - Pad cells
@@ -53,10 +54,11 @@ north, clk_core and the test pins on the south. Bond pad centers, pad cells
 and supply pairs are listed in the Admiral-SCL Pad Order, which the
 pad-order generator (``make pad-order``) writes from the flow settings and the
 routed layout after checking the order against the specification's rules.
-Its positions are those of the layout of run 30. The die is 14 um larger
-than release 1.3's, because synthesis of the release 1.4 RTL gives more
-cells (36,329 in run 30), so the north and east pads moved 14 um outward and
-the south pads 1 um to 16 um to the east. The pad sequence is unchanged. No
+Its positions are those of the layout of run 31, the same as release
+1.4's. The die is 14 um larger than release 1.3's, because synthesis of the
+release 1.4 RTL gives more cells (36,329 in the flow's synthesis log), so
+the north and east pads moved 14 um outward and the south pads 1 um to 16 um
+to the east. The pad sequence is unchanged. No
 package or bond diagram is part of the hand-off. vin_hs has a pad but is not
 used inside the chip.
 
@@ -73,9 +75,9 @@ drivers that switch the 10 pF panel loads. Timing is signed off at 1.08 V and
 
 Power was taken at the typical corner (1.2 V, 25 C) in three workloads of the
 testbench on the routed netlist: the power virus and the two busiest legal
-modes, full1600 and busy1440 (all in run 30). The row with OUT_6BIT set is
+modes, full1600 and busy1440 (all in run 31). The row with OUT_6BIT set is
 run 20, which was measured on release 1.3's layout and not repeated on
-release 1.4. The pad cells are reported as one figure, not split between VDD
+release 1.4 or 1.5. The pad cells are reported as one figure, not split between VDD
 and IOVDD, and the rest is drawn from VDD. IR drop is the static drop of each
 core rail at the workload's own power.
 
@@ -90,11 +92,11 @@ core rail at the workload's own power.
      - IR drop VDD (%)
      - IR drop VSS (%)
    * - virus
-     - 184.1
+     - 183.7
      - 71.1
-     - 113.0
-     - 0.298
+     - 112.7
      - 0.283
+     - 0.277
    * - virus, OUT_6BIT set (run 20)
      - 169.0
      - 56.5
@@ -102,30 +104,30 @@ core rail at the workload's own power.
      - 0.273
      - 0.275
    * - full1600
-     - 140.1
+     - 139.6
      - 70.8
-     - 69.3
-     - 0.221
-     - 0.201
+     - 68.8
+     - 0.204
+     - 0.198
    * - busy1440
-     - 221.8
+     - 221.4
      - 92.1
-     - 129.7
-     - 0.349
-     - 0.340
+     - 129.3
+     - 0.321
+     - 0.332
 
 The specification's limit is 1.6% of 1.2 V (19.2 mV) on each rail at the
-virus power, which is 2% at 1.25 times that power (230.1 mW). busy1440 draws
-more than the virus but less than 230.1 mW (section 7). At 1.25 times its own
-power busy1440 drops 0.436% on VDD and 0.425% on VSS, against 2% (Admiral-SCL
+virus power, which is 2% at 1.25 times that power (229.6 mW). busy1440 draws
+more than the virus but less than 229.6 mW (section 7). At 1.25 times its own
+power busy1440 drops 0.402% on VDD and 0.415% on VSS, against 2% (Admiral-SCL
 IR Report). The virus keeps OUT_6BIT clear, since with it set the output
 registers' low bits stand still and the chip draws less. The hot spots of
 the virus before the grid fixes, each with its cause and its fix, are listed
-in the Admiral-SCL IR Hot Spots and Fixes with their drop in run 30, at most
-3.58 mV on VDD and 3.40 mV on VSS. Clock buffers
+in the Admiral-SCL IR Hot Spots and Fixes with their drop in run 31, at most
+3.39 mV on VDD and 3.32 mV on VSS. Clock buffers
 are not spread, because a spreading step lowered no drop on release 1.1's
 layout (run 15). The clock power of each mesh cell, at most 0.11 mW in run 16
-on release 1.2's layout, was not measured on release 1.4. The IR-drop
+on release 1.2's layout, was not measured on release 1.4 or 1.5. The IR-drop
 analysis covers VDD and VSS of the core only. The IO supplies were not
 analysed.
 
@@ -178,14 +180,14 @@ The copy of the bit changes only at an output frame start, and the pin
 timing is the same in both modes.
 
 At the slow corner the clk_vin pad takes 1.19 ns from the port and the tree
-of the input registers 1.48 ns to 1.53 ns more, within the specification's
+of the input registers 1.52 ns to 1.54 ns more, within the specification's
 2.0 ns (Admiral-SCL Specification, section 6.2). The clock tree stage adds
 delay buffers at the root of that tree until the clk_vin arrivals spread over
-at most 0.45 ns (0.24 ns in run 30), because sign-off holds registers on port
+at most 0.45 ns (0.23 ns in run 31), because sign-off holds registers on port
 paths to within 0.5 ns of their domain's mean clock arrival. Each input bit carries hold
-delay, which shift mode needs in any case. The worst input bit keeps 0.30 ns
-of setup slack in func and 1.01 ns of hold slack in shift at the slow corner
-(make input-bus on the layout of run 30).
+delay, which shift mode needs in any case. The worst input bit keeps 0.32 ns
+of setup slack in func and 1.03 ns of hold slack in shift at the slow corner
+(make input-bus on the layout of run 31, with the flow's extraction).
 
 
 4. Resets
@@ -219,7 +221,7 @@ that the board and the software must keep are listed below.
      - SPI bit counter and shift registers
 
 No clock needs to run during rst_n. test_mode may change only while rst_n is
-low, and the soft resets act only in func mode. In run 30 the four-state
+low, and the soft resets act only in func mode. In run 31 the four-state
 reset simulation of the final netlist, with clk_vin at 20 MHz and at
 100 MHz, found vout_de, vout_hs, vout_vs, spi_miso and clk_vout known over
 234.6 us after reset.
@@ -236,11 +238,11 @@ held at 0 in func and bist mode.
 
 Full scan covers every register except the SRAM contents, in 8 chains. Chain
 k (0 to 7) enters at vin_r[k] and leaves at vout_r[k]. Its first register is
-the capture register of vin_r[k], 81 um from that pad, and its last the
+the capture register of vin_r[k], 80 to 81 um from that pad, and its last the
 output register of vout_r[k], which placement holds at its pad as it holds
-the capture registers, 8 to 11 um from the shift multiplexer. In run 30 the
+the capture registers, 8 to 11 um from the shift multiplexer. In run 31 the
 chains hold 681 to 688 flops, within the specification's 10 flops of each
-other, with 108.9 mm of flop-to-flop wiring and no hop over 1,038 um.
+other, with 109.4 mm of flop-to-flop wiring and no hop over 1,039 um.
 
 For shift, test_mode is 01 and clk_core runs at 25 MHz, which then clocks
 every register, the clk_vin and clk_spi domains included. clk_vin and clk_spi
@@ -251,7 +253,7 @@ library's limit. scan_en at 1 shifts and at 0 captures. The tester drives the
 inputs from 1.0 ns to 10.0 ns after the rising clk_core edge and strobes the
 outputs 10 ns before the next one. The reset synchronizers pass rst_n
 straight through in shift mode, so rst_n must stay high while a pattern is
-shifted. The scan shift simulation of the run 30 netlist shifts all 8 chains
+shifted. The scan shift simulation of the run 31 netlist shifts all 8 chains
 in 3,440 cycles at 25 MHz.
 
 5.2 Memory BIST
@@ -271,7 +273,7 @@ started in one of two ways:
 
 BIST_STATUS holds DONE, FAIL, RUNNING and one fail bit for each SRAM
 (Admiral-SCL Interface Specification, section 4.2). The coefficients must be
-written again after a run. In run 30 the BIST simulation of the final netlist
+written again after a run. In run 31 the BIST simulation of the final netlist
 ended after 20,492 cycles with DONE set and FAIL at 0.
 
 
@@ -319,9 +321,9 @@ the slow and fast corners. The timing extraction does not see the metal fill
 (Admiral-SCL Specification, section 4.4). Fill keeps 2 um from every clock
 wire on its own layer and 1 um on the layers above and below. Extracted again
 with the fill of the final GDS as grounded metal, the layout still meets
-setup and hold in every mode and corner (run 30: setup +0.979 ns into a
-compare register of the memory BIST, hold +0.099 ns), and no scan input path
-moves by more than 0.009 ns, so the views without fill stand.
+setup and hold in every mode and corner (run 31: setup +1.016 ns into a
+compare register of the memory BIST, hold +0.088 ns), and no scan input path
+moves by more than 0.006 ns, so the views without fill stand.
 
 The hand-off also includes the Admiral-SCL Pad Order, the Admiral-SCL Timing
 Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
@@ -330,12 +332,15 @@ Report, the Admiral-SCL IR Report and the Admiral-SCL IR Hot Spots and Fixes.
 7. Open Items
 =============
 
-Every check of the sign-off command passes on the layout of run 30. The
+Every check of the sign-off command passes on the layout of run 31. The
 PDK's stricter antenna deck found no marker in its 31 rule categories on the
-GDS of that layout (MD5 5f3d69202d480fdc61141ffc85e111dd) in 1,886 s.
-The PDK's extra DRC rules passed on the same GDS in 3,014 s, with the 1,063
+GDS of that layout (MD5 ee457b517460c0a4540b738b38e2f14d) in 2,064 s.
+The PDK's extra DRC rules passed on the same GDS in 3,543 s, with the 1,063
 markers where a bond pad meets its I/O cell, inside black boxes, not
-counted. The item below remains open, with its figure.
+counted. The PDK's rule TM2.bR, which the sign-off command's DRC run does not
+report where two wide TopMetal2 lines face each other, is measured by the
+project's step ``make tm2-space``: no marker on the same GDS. The item below
+remains open, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +349,9 @@ counted. The item below remains open, with its figure.
    * - Item
      - Figure
    * - Busiest load
-     - busy1440 draws 221.8 mW against the virus's 184.1 mW, and 13.29 mW
-       in the filters against 8.35 mW, though less than 1.25 times the virus
-       power (230.1 mW). full1600 also draws more in the filters
-       (10.77 mW). IR drop of every workload is within the limit (busy1440:
-       VDD 0.349%, VSS 0.340%; at 1.25 times its own power 0.436% and
-       0.425%, against 2%).
+     - busy1440 draws 221.4 mW against the virus's 183.7 mW, and 13.31 mW
+       in the filters against 8.37 mW, though less than 1.25 times the virus
+       power (229.6 mW). full1600 also draws more in the filters
+       (10.75 mW). IR drop of every workload is within the limit (busy1440:
+       VDD 0.321%, VSS 0.332%; at 1.25 times its own power 0.402% and
+       0.415%, against 2%).
