@@ -195,7 +195,25 @@ HOTSPOT_AFTER='run 31 (0ae2619)'`` in its checkout), and
 ``31_worst_paths.rst`` is the Timing Report's excerpt of the worst paths.
 The layout picture above is ``make layout-picture`` of run 31's DEF.
 
-5. Extra DRC rules, stricter antenna deck and the GDS
+5. Run 32: the release bars
+---------------------------
+
+Run 32 is ``make signoff SIGNOFF_JOBS=11`` (the release bars, ``--release``)
+in run 31's checkout after a fast-forward to commit 5fea3a1, which holds run
+31's ``runs/signoff.csv``; commits between 0ae2619 and 5fea3a1 change
+records and documents only, and no stage was rebuilt. It ran alongside a CI
+run, 1 h 40 min in all, the sign-off command 4,101 s::
+
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS admiral: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its own steps again passed 13 of 14, the power comparison failing with the
+same figures as run 31, and the Timing Report and the IR Report it wrote
+differ from run 31's only in the run and commit they name.
+
+6. Extra DRC rules, stricter antenna deck and the GDS
 -----------------------------------------------------
 
 Both ran on the GDS of the working build, the same file as run 31's (MD5
@@ -215,7 +233,7 @@ KLayout reads four no-fill polygons (datatype 23) of more than 4,095
 points: 4,338 on Metal3, 6,236 and 6,644 on Metal4, 7,088 on Metal5. They
 are within the GDSII limit of 8,191.
 
-6. Not done, and limits seen
+7. Not done, and limits seen
 ----------------------------
 
 - The clock power of each mesh cell (``make clock-clusters``) was not
@@ -226,3 +244,11 @@ are within the GDSII limit of 8,191.
   register without its reset.
 - The TM2.bR check reads the drawing layer only and was not compared with
   any other DRC tool.
+
+8. CI
+-----
+
+``.ci/run`` on a clean clone of commit 5fea3a1 with an empty HOME and an
+empty build folder, alongside run 32: ``11 passed, 0 failed`` in 2,764 s.
+The floorplan step ran the TM2.bR check's five cases, each with its marker
+count.
